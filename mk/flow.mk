@@ -1,11 +1,15 @@
-# Physical design through detailed placement: make lane-place, fit-place, top-place
+# Physical design: make lane-final, fit-final, top-final (GDS); lane-place and
+# so on stop after placement
 #
 # Each stage keeps a key under build/flow/LEVEL/keys that hashes its inputs
 # (previous stage, config section, command line, scripts, RTL and SDC), and it
 # is redone only when that key changes.
 
 FLOW_BUILD ?= $(CURDIR)/build/flow
-FLOW_CORES ?= 4
+# Threads for each level, fixed so that runs repeat exactly
+flow_cores_lsp_lane = 4
+flow_cores_lsp_fit = 8
+flow_cores_lsp_top = 8
 FLOW_STAGE = $(CURDIR)/flow/scripts/stage.sh
 
 # DFFHQx4 has no scan twin, and synthesis maps to LVT alone
@@ -22,7 +26,7 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   RESULTS_DIR=$(FLOW_BUILD)/$(1)/results LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
   REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
-  LSP_BUILD=$(FLOW_BUILD) NUM_CORES=$(FLOW_CORES) $(FLOW_ARGS)
+  LSP_BUILD=$(FLOW_BUILD) NUM_CORES=$(flow_cores_$(1)) $(FLOW_ARGS)
 endef
 
 # Stage keys: $(1) level, $(2) stage, $(3) previous stage, $(4) config sections, $(5) input files
@@ -35,9 +39,11 @@ flow_common_scripts = flow/scripts/floorplan_util.tcl flow/scripts/scan_replace.
 
 # The top's synthesis also hangs on the partitions' views
 flow_inputs_top = $(FLOW_BUILD)/lsp_lane/keys/views.key $(FLOW_BUILD)/lsp_fit/keys/views.key
+flow_final_inputs_top = $(FLOW_BUILD)/lsp_lane/keys/final.key $(FLOW_BUILD)/lsp_fit/keys/final.key
 
 define flow_level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-dplace $(1)-repair $(1)-report $(1)-place $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-dplace $(1)-repair $(1)-report $(1)-place
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views
 
 $(1)-synth:
 	@$(call flow_key,$(2),synth,,Synthesis,constraints/$(2).func.sdc \
@@ -74,8 +80,28 @@ $(1)-report: $(1)-repair
 
 $(1)-place: $(1)-report
 
-$(1)-views: $(1)-repair
-	@$(call flow_key,$(2),views,repair,Placement,flow/scripts/write_views.tcl \
+# From the tree on, the slow and fast corners are loaded together
+$(1)-cts: $(1)-repair
+	@$(call flow_key,$(2),cts,repair,Clock,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+	  constraints/$(2).func.sdc) \
+	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' do-cts
+
+$(1)-grt: $(1)-cts
+	@$(call flow_key,$(2),grt,cts,Routing,) \
+	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' do-5_1_grt
+
+$(1)-route: $(1)-grt
+	@$(call flow_key,$(2),route,grt,Routing,) \
+	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(1)-final: $(1)-route
+	@$(call flow_key,$(2),final,route,Routing,flow/scripts/final_pre.tcl $(flow_final_inputs_$(1))) \
+	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
+
+# Abstract and timing views of the routed partition, one session a corner
+$(1)-views: $(1)-final
+	@$(call flow_key,$(2),views,final,Routing,flow/scripts/write_views.tcl \
 	  flow/scripts/write_views.sh constraints/$(2).func.sdc) \
 	  flow/scripts/write_views.sh $(FLOW_BUILD)/$(2) \
 	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -85,11 +111,12 @@ $(eval $(call flow_level_rules,lane,lsp_lane,block))
 $(eval $(call flow_level_rules,fit,lsp_fit,block))
 $(eval $(call flow_level_rules,top,lsp_top,top))
 
-# The top reads the partitions' placed views
+# The top reads the partitions' routed views, and its GDS takes in theirs
 top-synth: lane-views fit-views
 
-.PHONY: flow-place
+.PHONY: flow-place flow-final
 flow-place: lane-place fit-place top-place
+flow-final: lane-final fit-final top-final
 
 # Floorplan and scan targets on the placed levels, or after global placement
 .PHONY: lane-check fit-check top-check flow-check lane-check-gplace fit-check-gplace top-check-gplace
@@ -100,6 +127,13 @@ lane-check-gplace fit-check-gplace top-check-gplace: %-check-gplace: %-gplace
 	$(call flow_orfs,$(flow_level_$*)) DONT_USE_CELLS='$(FLOW_DONT_USE)' run LSP_CHECK_DB=3_3_place_gp \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan_gp
 flow-check: lane-check fit-check top-check
+
+# The same on the routed databases
+.PHONY: lane-check-final fit-check-final top-check-final flow-check-final
+lane-check-final fit-check-final top-check-final: %-check-final: %-final
+	$(call flow_orfs,$(flow_level_$*)) DONT_USE_CELLS='$(FLOW_DONT_USE)' run LSP_CHECK_DB=6_final \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_9_check_floorplan
+flow-check-final: lane-check-final fit-check-final top-check-final
 
 # The top's netlist with the partitions as black boxes, for its constraint
 # checks before the partitions are placed

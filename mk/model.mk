@@ -9,3 +9,8 @@ model-check:
 
 cases:
 	cd model && $(MODEL_PYTHON) -B cases.py
+
+# Design descriptions for the sign-off command, from rtl/ and tb/runs.txt
+.PHONY: designs
+designs:
+	$(MODEL_PYTHON) scripts/designs.py

@@ -45,13 +45,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Outline and utilization from the synthesized cell area
+# Outline and utilization: cells, taps and macros over the core
+set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
+  } elseif {![string match FILLER* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} {
+    set cell_area [expr {$cell_area + [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
   }
 }
 if {$design ne "lsp_top"} {
@@ -59,22 +62,21 @@ if {$design ne "lsp_top"} {
   if {$::env(LSP_TARGET_UTIL) != [dict get $targets $design]} {
     fail "LSP_TARGET_UTIL is $::env(LSP_TARGET_UTIL), not [dict get $targets $design]"
   }
-  set property [odb::dbDoubleProperty_find $block lsp_synthesized_cell_area]
-  if {$property eq "NULL"} {
-    fail "no synthesized cell area in the database"
-  } else {
-    set utilization [expr {100 * ([$property getValue] + $macro_area) / ($core_width * $core_height)}]
-    puts [format "utilization of the outline %.1f%% (target %s%%)" $utilization $::env(LSP_TARGET_UTIL)]
-    if {abs($utilization - $::env(LSP_TARGET_UTIL)) > 2} {
-      fail [format "outline utilization %.1f%% is off the target %s%%" $utilization $::env(LSP_TARGET_UTIL)]
-    }
+  set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "FIGURE utilization_pct %.2f" $utilization]
+  # The outline is sized on the placed level. The tree, hold buffers and
+  # routing repair add cells after that, so the routed figure is only reported.
+  if {$placed eq "6_final"} {
+    puts "note: utilization of the routed level is not judged against the target"
+  } elseif {abs($utilization - $::env(LSP_TARGET_UTIL)) > 2} {
+    fail [format "utilization %.1f%% is off the target %s%%" $utilization $::env(LSP_TARGET_UTIL)]
   }
-  if {abs($core_height - 110) > 5} {
-    fail [format "core height %.2f um is not about 110 um" $core_height]
+  if {abs($core_height - 119.34) > 0.01} {
+    fail [format "core height %.2f um is not the strip's 119.34 um" $core_height]
   }
 } else {
   set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
-  if {$aspect < 4.4 || $aspect > 5.6} {
+  if {$aspect < 4.95 || $aspect > 5.05} {
     fail [format "outline %.1f x %.1f um is not a 5:1 strip" [um [$die dx]] [um [$die dy]]]
   }
 }
@@ -245,6 +247,24 @@ if {$design eq "lsp_top"} {
     }
     set previous $inst
   }
+}
+
+# Vt mix: SLVT at most 25% of the cells, taps, fill and decaps aside
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+set slvt_pct [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+puts [format "FIGURE slvt_pct %.2f" $slvt_pct]
+puts "FIGURE cells $cells"
+if {$slvt_pct > 25} {
+  fail [format "SLVT share %.1f%% of %d cells is over 25%%" $slvt_pct $cells]
 }
 
 # Scan: every flip-flop a scan flop on exactly one chain of its clock, SE on

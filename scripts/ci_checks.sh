@@ -29,8 +29,8 @@ check() {
 check model make model-check
 check lock signoff lock
 check top-function signoff run signoff/lsp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so-top-function
-check lane-function signoff run signoff/lsp_lane.toml --only lock,design,bench --out build/ci/so-lane-function
-check fit-function signoff run signoff/lsp_fit.toml --only lock,design,bench --out build/ci/so-fit-function
+check lane-function signoff run signoff/lsp_lane.toml --only lock,design,bench,coverage --out build/ci/so-lane-function
+check fit-function signoff run signoff/lsp_fit.toml --only lock,design,bench,coverage --out build/ci/so-fit-function
 check fit-gplace make fit-gplace
 check fit-early signoff run signoff/lsp_fit.toml --early build/flow/lsp_fit/results/3_3_place_gp.odb --out build/ci/so-fit-early
 check lane-synth make lane-synth

@@ -64,3 +64,11 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# Scan flip-flops are swapped in after the floorplan and stitched after global
+# placement; the scan ports stand in the RTL with their outputs tied low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is inserted in the layout; functional comparison holds scan_en and test_mode low"

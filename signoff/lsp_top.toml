@@ -42,3 +42,11 @@ name = "lsp_fit"
 lef = "build/flow/lsp_fit/views/lsp_fit.lef"
 gds = "build/flow/lsp_fit/results/6_final.gds"
 lib = { slow = "build/flow/lsp_fit/views/lsp_fit_slow.lib", typical = "build/flow/lsp_fit/views/lsp_fit_typical.lib", fast = "build/flow/lsp_fit/views/lsp_fit_fast.lib" }
+
+# Scan flip-flops are swapped in after the floorplan and stitched after global
+# placement; the scan ports stand in the RTL with their outputs tied low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is inserted in the layout; functional comparison holds scan_en and test_mode low"

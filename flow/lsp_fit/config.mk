@@ -30,13 +30,13 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Floorplan
-# Core 408 rows high (110.16 um). The first synthesis at 8 pixels a cycle gave
-# 67,759 cells; at 4 it gives 47,297 cells of 5,955.8 um2. With four 16.72 x
-# 42 um SRAMs (2,809.0 um2) at 52% the core is 16,855 um2, so 153.036 um wide
-# (2,834 sites). The die adds 1.08 um on every side for the pins.
+# Core 442 rows high (119.34 um), as in the lanes. The placed fit engine at 4
+# pixels a cycle has 6,506.4 um2 of cells and four 16.72 x 42 um SRAMs
+# (2,809.0 um2); at 52% the core is 17,914 um2, so 150.12 um wide (2,780
+# sites). The die adds 1.08 um on every side for the pins.
 export LSP_TARGET_UTIL = 52
-export CORE_AREA = 1.08 1.08 154.116 111.24
-export DIE_AREA = 0 0 155.196 112.32
+export CORE_AREA = 1.08 1.08 151.2 120.42
+export DIE_AREA = 0 0 152.28 121.5
 export FOOTPRINT_TCL = $(LSP_SCRIPTS)/floorplan_fit.tcl
 export PDN_TCL = $(LSP_SCRIPTS)/pdn_block.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -47,6 +47,21 @@ export POST_FLOORPLAN_TCL = $(LSP_SCRIPTS)/scan_replace.tcl
 export LSP_SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3 ring_clk:4
 export POST_GLOBAL_PLACE_TCL = $(LSP_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+# From the tree on, both corners are loaded: slow for setup, fast for hold.
+# Hold is repaired to 18 ps so that 10 ps stay for flat timing, where a
+# partition's hold reads a few ps worse than alone.
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(LSP_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(LSP_SCRIPTS)/cts_post.tcl
+export LSP_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 18
+export SKIP_REPORT_METRICS = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2

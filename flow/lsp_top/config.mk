@@ -31,14 +31,13 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Floorplan
-# The partitions' dies (four lanes of 135.324 um, the fit engine of 155.196 um)
-# and four channels of 11.988 um (222 sites) make the core 744.444 um wide
-# (13,786 sites). It is 492 rows high (132.84 um): the 112.32 um partitions and
+# The partitions' dies (four lanes of 130.086 um, the fit engine of 152.28 um)
+# and four channels of 11.988 um (222 sites) make the core 720.576 um wide
+# (13,344 sites). It is 526 rows high (142.02 um): the 121.5 um partitions and
 # a band of 20.52 um above them. The die adds 1.08 um on every side for the
-# pins, which makes the strip 746.6 x 135.0 um (5.5:1). The first synthesis of
-# the top's own logic gave 7,951 cells of 1,280.9 um2.
-export CORE_AREA = 1.08 1.08 745.524 133.92
-export DIE_AREA = 0 0 746.604 135.0
+# pins, which makes the strip 722.736 x 144.18 um (5.01:1).
+export CORE_AREA = 1.08 1.08 721.656 143.1
+export DIE_AREA = 0 0 722.736 144.18
 export FOOTPRINT_TCL = $(LSP_SCRIPTS)/floorplan_top.tcl
 export PDN_TCL = $(LSP_SCRIPTS)/pdn_top.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -54,6 +53,24 @@ export PLACE_DENSITY = 0.60
 # edge; a port buffer would sit in the band and pull every pixel net up there.
 export DONT_BUFFER_PORTS = 1
 
+# Clock tree
+# The partitions are sinks of the top's tree, which balances their clock pins
+# against the insertion delay that their slow views give. Both corners are
+# loaded from here on, with the partitions' slow and fast views.
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LSP_BUILD)/lsp_lane/views/lsp_lane_slow.lib $(LSP_BUILD)/lsp_fit/views/lsp_fit_slow.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LSP_BUILD)/lsp_lane/views/lsp_lane_fast.lib $(LSP_BUILD)/lsp_fit/views/lsp_fit_fast.lib
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(LSP_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(LSP_SCRIPTS)/cts_post.tcl
+export LSP_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# M8 and M9 carry the mesh but have no resistance in the platform
+export PRE_FINAL_REPORT_TCL = $(LSP_SCRIPTS)/final_pre.tcl
+export ADDITIONAL_GDS = $(LSP_BUILD)/lsp_lane/results/6_final.gds $(LSP_BUILD)/lsp_fit/results/6_final.gds

@@ -35,7 +35,7 @@ key=$(
       cat "$previous"
     fi
     awk -v sections="$sections" '
-      /^# (Synthesis|Floorplan|Placement|Routing)$/ { section = $2 }
+      /^# (Synthesis|Floorplan|Placement|Clock tree|Routing)$/ { section = $2 }
       section == "" || index(" " sections " ", " " section " ") { print }
     ' "$config"
     echo "${*//$PWD/.}"

@@ -1,9 +1,9 @@
-# Views of the placed partition for the top: Liberty at this session's corner
+# Views of the routed partition for the top: Liberty at this session's corner
 # and, at the slow corner, the abstract LEF. The constraints are read without
 # the input drivers, which the timing model would otherwise count into every
 # arc, the clock's too.
-set sdc [open $::env(RESULTS_DIR)/3_place.sdc]
-set views_sdc [open $::env(RESULTS_DIR)/3_place_views.sdc w]
+set sdc [open $::env(RESULTS_DIR)/6_final.sdc]
+set views_sdc [open $::env(RESULTS_DIR)/6_final_views.sdc w]
 foreach line [split [read $sdc] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $views_sdc $line
@@ -13,8 +13,9 @@ close $sdc
 close $views_sdc
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place_views.sdc
-estimate_parasitics -placement
+load_design 6_final.odb 6_final_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set name $::env(DESIGN_NAME)
 set views $::env(LSP_VIEWS_DIR)
