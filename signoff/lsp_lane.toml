@@ -72,3 +72,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is inserted in the layout; functional comparison holds scan_en and test_mode low"
+
+# The reset bypass for test is in the top; partitions take test_mode only so
+# that every block has the same test interface
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is read only by the top's reset synchronizers"
+
+# Ring node crossings (doc/interface.rst, Register ring): a four-phase
+# handshake with two-flop synchronizers on request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.req", "u_node.ack"]
+reason = "request and acknowledge of the ring node's four-phase handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_core_rst_n"]
+modes = ["func"]
+reason = "each domain's registered reset reaches the other domain's half of the node through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.acc_addr", "u_node.acc_op", "u_node.acc_space", "u_node.acc_wdata"]
+reason = "access held in the ring domain from request to acknowledge; the core takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.rdata_hold", "u_node.err_hold"]
+reason = "answer held in the core domain until the request falls; the ring side reads it only after the synchronized acknowledge"

@@ -50,3 +50,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is inserted in the layout; functional comparison holds scan_en and test_mode low"
+
+# Reset ports are asynchronous to both clocks (doc/interface.rst, Resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "u_reset.top_rst_n", "u_reset.top_ring_rst_n"]
+modes = ["func"]
+reason = "each reset port passes its two-flop synchronizer; the top's registered resets reach the ring root's other half through its own synchronizer"
+
+# Ring root crossings: the same four-phase handshake as in every node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_root.req", "u_ring_root.ack"]
+reason = "request and acknowledge of the ring root's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_root.acc_addr", "u_ring_root.acc_op", "u_ring_root.acc_space", "u_ring_root.acc_wdata"]
+reason = "access held in the ring domain from request to acknowledge; the core takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_root.rdata_hold", "u_ring_root.err_hold"]
+reason = "answer held in the core domain until the request falls; the ring side reads it only after the synchronized acknowledge"

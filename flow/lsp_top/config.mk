@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.60
 # Pixel ports run straight into the lanes, which register them at their own
 # edge; a port buffer would sit in the band and pull every pixel net up there.
 export DONT_BUFFER_PORTS = 1
+export LSP_UNBUFFERED_PORTS = pix*
 
 # Clock tree
 # The partitions are sinks of the top's tree, which balances their clock pins
