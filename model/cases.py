@@ -542,6 +542,11 @@ def ring_case():
         case.read(lane, 8, ordered=False, not_before=during)
     case.read(m.NODE_FIT, 7, ordered=False, not_before=during)
     case.read(m.NODE_TOP, 3, ordered=False, not_before=during)
+    for lane in range(4):
+        case.write(lane, 8 + 3 * lane, 0x1357, ordered=False, not_before=during, label="write to missing address")
+    for addr in (3, 7, 18):
+        case.write(m.NODE_FIT, addr, 0x2468, ordered=False, not_before=during, label="write to missing address")
+    case.write(m.NODE_TOP, 3, 0x0001, ordered=False, not_before=during, label="write to missing address")
     case.read(3, 0, space=3, ordered=False, not_before=during)
     case.read(m.NODE_FIT, 0, space=5, ordered=False, not_before=during)
     case.read(m.NODE_TOP, 0, space=1, ordered=False, not_before=during)
@@ -696,6 +701,29 @@ def windows_case():
         case.read(lane, m.POSITION, not_before=end, ordered=False)
     case.read(m.NODE_FIT, m.OVERRUN_COUNT, not_before=end, ordered=False)
     case.read(m.NODE_FIT, m.FIT_COUNT, not_before=end, ordered=False)
+
+    # 64-pixel windows at low fringe frequencies, where a window spans at most one step
+    # of the reference table (F = 1000) or an eighth of a turn (F = 0x8000). The centred
+    # reference sums are then small, kA is 0 or close to it, and the low bits of the sums
+    # and products reach the result. Lane 3 leaves out the second line, so that each
+    # lane's windows meet both accumulation banks.
+    low_freq = {0: 1000, 1: 0x8000, 2: 1000, 3: 0x8000}
+    middle = {0: 900.0, 1: 1000.0, 2: 1100.0, 3: 1200.0}
+    for lane in range(4):
+        case.write(lane, m.WIN_LEN, 64, not_before=end, ordered=False)
+        case.write(lane, m.SEARCH_LEN, 0, not_before=end, ordered=False)
+    for spot in range(4):
+        case.write(m.NODE_FIT, 4 * spot, low_freq[spot] & 0xFFFF, not_before=end, ordered=False)
+        case.write(m.NODE_FIT, 4 * spot + 1, low_freq[spot] >> 16, not_before=end, ordered=False)
+    start = case.settled()
+    for j in range(lines, lines + 4):
+        for lane, sensor in sensors.items():
+            if lane == 3 and j == lines + 1:
+                continue
+            center = middle[lane] + drift[lane] * j
+            image = case.image(spot_image(sensor, case.rng, center, center + 0.3, freq=low_freq[lane]))
+            case.line(lane, start + m.LINE_BEATS * (j - lines), image)
+        case.triggers.append(start + m.LINE_BEATS * (j - lines) - 8)
     return case
 
 
@@ -867,6 +895,19 @@ def reset_transfer_case():
         case.read(node, 0, not_before=after, ordered=False)
         case.read(node, r.NODE_STATUS, space=r.SPACE_NODE, not_before=after, ordered=False)
         case.read(node, r.FRAME_ERRORS, space=r.SPACE_NODE, not_before=after, ordered=False)
+
+    # Reads cut by a core reset of minimum length, asserted 52 to 20 clk cycles before
+    # the node registers the header. From about 45 to 25 the reset reaches the node's
+    # ring side just as the access starts and is over again by the status beat, which
+    # must not then report a busy node.
+    ring = case.ring_now() + 20
+    for node in (m.NODE_TOP, m.NODE_FIT, 0, 1, 2, 3):
+        for offset in range(-52, -19, 4):
+            frame = case.read(node, 0, not_before=ring, meets_reset=True, label=f"read cut by core reset {offset}")
+            release = case.core_reset(round(r.ring_to_clk(frame.node_time)) + offset)
+            ring = at(release + 4) + 12
+    for node in (m.NODE_TOP, m.NODE_FIT, 0, 1, 2, 3):
+        case.read(node, r.FRAME_ERRORS, space=r.SPACE_NODE, not_before=ring, ordered=False)
     return case
 
 
