@@ -10,7 +10,7 @@ requests meet on one resource. Clocks, floorplan and budgets are in the plan
 All numbers are unsigned unless marked signed. ``x >> k`` on a signed value
 is an arithmetic shift (floor). ``floor`` rounds toward minus infinity.
 ``clamp(v, lo, hi)`` limits ``v`` to ``lo .. hi``. ``PPC`` is
-``PIXELS_PER_CYCLE`` of ``lsp_pkg`` (8) and ``WINDOW_LIMIT`` is
+``PIXELS_PER_CYCLE`` of ``lsp_pkg`` (4) and ``WINDOW_LIMIT`` is
 ``128 * PPC`` pixels.
 
 Top-level ports
@@ -311,7 +311,7 @@ which pass unchanged.
    * - bit
      - meaning
    * - 0
-     - the core logic behind the node is in reset; data beats are zero
+     - the core logic behind the node is in reset, or a core reset cut the access before its answer; data beats are zero
    * - 1
      - no such space or address; data beats are zero
    * - 2

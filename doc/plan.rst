@@ -146,45 +146,49 @@ needs 40.
 Floorplan
 ---------
 
-The outline is a 5:1 strip, fixed at RTL freeze from the measured area. Until
-then it is estimated from the cell estimates at an average of 0.11 um2 a cell,
-with macros counted in the utilization.
+The outline is a 5:1 strip, sized from the placed partitions (scan flip-flops
+swapped in, placement repair done) at 54% utilization in the lanes and 52% in
+the fit engine, with macros counted in the utilization. Every partition is 442
+rows high, a height chosen so that the whole strip comes out at 5:1. The pins
+take 1.08 um on every side of each die.
 
-.. list-table:: Outline estimate
+.. list-table:: Outline
    :header-rows: 1
 
    * - level
-     - cells
+     - placed cells (um2)
      - macros (um2)
-     - target utilization
-     - core (um2)
-     - size (um)
+     - utilization
+     - core (um)
+     - die (um)
    * - ``lsp_lane``
-     - 18,000 (1,980 um2)
-     - 4 x 16.72 x 84 = 5,618
+     - 17,612 (2,625.5)
+     - 4 x 16.72 x 84 = 5,617.9
      - 54%
-     - 14,070
-     - 128 x 110
+     - 127.926 x 119.34
+     - 130.086 x 121.5
    * - ``lsp_fit``
-     - 27,000 (2,970 um2)
-     - 4 x 16.72 x 42 = 2,809
+     - 48,572 (6,506.4)
+     - 4 x 16.72 x 42 = 2,809.0
      - 52%
-     - 11,110
-     - 101 x 110
+     - 150.12 x 119.34
+     - 152.28 x 121.5
    * - ``lsp_top``
-     - 8,500 of its own
+     - 8,758 of its own (1,604.6)
+     - the five partitions
      -
-     -
-     -
-     - 661 x 132
+     - 720.576 x 142.02
+     - 722.736 x 144.18
 
 The partitions stand in one row along the south edge: lane 0, lane 1, the fit
-engine, lane 2 and lane 3, west to east. Four channels of at most 12 um
-separate them, which gives 4 x 128 + 101 + 4 x 12 = 661 um. A band of 20 um
-runs along the north edge above them, which with the partitions' 110 um gives
-a core height of about 132 um. The fit engine sits in the middle, so its
-farthest lanes are one lane away on either side. All lanes are placed
-unmirrored (R0), so every lane's pixel pins keep the receivers' order.
+engine, lane 2 and lane 3, west to east. Four channels of 11.988 um (222
+sites) separate them, which gives 4 x 130.086 + 152.28 + 4 x 11.988 =
+720.576 um of core. A band of 20.52 um runs along the north edge above them,
+which with the partitions' 121.5 um gives a core height of 142.02 um. The die
+is 722.736 x 144.18 um (104,204 um2), a ratio of 5.01. The fit engine sits in
+the middle, so its farthest lanes are one lane away on either side. All lanes
+are placed unmirrored (R0), so every lane's pixel pins keep the receivers'
+order.
 
 ASAP7's M7 is vertical and M8 carries the chip's power, so no top-level signal
 can run east-west over a partition. The band carries the four 128-bit read

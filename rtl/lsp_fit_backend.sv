@@ -532,16 +532,19 @@ module lsp_fit_backend (
   assign scale_right = scale_count_q[6];
   assign scale_by_eight = scale_right ? (scale_count_q <= 7'h78) : (scale_count_q >= 7'd8);
 
+  // The gate also opens in reset, which clears the shift count that drives it
   lsp_clock_gate u_scale_gate (
     .clk(clk),
-    .enable(scale_load | scale_left | scale_right),
+    .enable(scale_load | scale_left | scale_right | ~rst_n),
     .scan_en(scan_en),
     .gclk(scale_clk)
   );
 
   // Bits shifted out at the top make the quotient saturate
   always_ff @(posedge scale_clk) begin
-    if (scale_load) begin
+    if (!rst_n) begin
+      scale_count_q <= 7'd0;
+    end else if (scale_load) begin
       scale_q <= {27'd0, product[36:0]};
       scale_over_q <= 1'b0;
       scale_count_q <= exponent_q;

@@ -196,13 +196,23 @@ module lsp_fit_scheduler
       lane <= start_lane;
       half <= offer_half[start_lane];
       address <= offer_start[start_lane];
-      left <= offer_pairs[start_lane];
       engine_bank <= bank;
       first_pair <= 1'b1;
     end else if (issue) begin
       address <= address + 7'd1;
-      left <= left - 7'd1;
       first_pair <= 1'b0;
+    end
+  end
+
+  // The pair count feeds issue_last, a control output, so it is reset to
+  // keep that known before the first window
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left <= 7'd0;
+    end else if (start) begin
+      left <= offer_pairs[start_lane];
+    end else if (issue) begin
+      left <= left - 7'd1;
     end
   end
 

@@ -95,7 +95,7 @@ reason = "each domain's registered reset reaches the other domain's half of the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.acc_addr", "u_ring_node.acc_op", "u_ring_node.acc_space", "u_ring_node.acc_wdata"]
+from = ["u_ring_node.acc_addr", "u_ring_node.acc_op", "u_ring_node.acc_space", "u_ring_node.wdata"]
 reason = "access held in the ring domain from request to acknowledge; the core takes it only after the synchronized request"
 
 [[crossing]]
