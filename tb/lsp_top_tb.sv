@@ -11,11 +11,13 @@ module lsp_top_tb;
   localparam real FIRST_EDGE_NS = 1.0;
   localparam int PRINT_LIMIT = 100;
 
-  // Reset reach at the record port, in clk edges. A reset sampled at edge L
-  // holds the core logic from edge L + 4, as the release does, so res_valid
-  // must be low from L + 5; we allow one more edge. After the release at
-  // edge E the port stays idle up to and including edge E + 4.
-  localparam int RESET_SETTLE = 6;
+  // Reset reach at the outputs, in edges of the reset's own clock. A reset
+  // first sampled low at edge L holds the logic from edge L + 4, so the
+  // outputs shown at edges L to L + 4 come from the state before the reset
+  // (random after power-up) and are not checked. res_valid must be low from
+  // L + 5. After the release at edge E the port stays idle up to and
+  // including edge E + 4.
+  localparam int RESET_SETTLE = 5;
   localparam int RESET_RELEASE = 5;
 
   // Records of the sustained workload before the steady state
@@ -642,7 +644,7 @@ module lsp_top_tb;
 
   function automatic void check_core_edge(int cycle);
     bit quiet;
-    bit idle;
+    bit settled;
 
     // Reset windows
     if (rst_n !== 1'b1) begin
@@ -653,24 +655,25 @@ module lsp_top_tb;
       last_low = cycle;
     end
     quiet = last_low >= 0 && cycle <= last_low + RESET_RELEASE;
-    idle = quiet && cycle >= reset_start + RESET_SETTLE;
+    settled = cycle >= reset_start + RESET_SETTLE;
 
-    if (idle) begin
+    // Nothing moves across a reset, and a record cut by it is dropped
+    if (quiet) begin
       have_beat0 = 1'b0;
       held = 1'b0;
-      if (res_valid !== 1'b0 && !reset_reported) begin
+      if (settled && res_valid !== 1'b0 && !reset_reported) begin
         fail(at_clk(cycle), $sformatf("res_valid is %b while the core logic is in reset", res_valid));
         reset_reported = 1'b1;
       end
       return;
     end
-    if (cycle >= RESET_SETTLE && $isunknown(res_valid)) begin
+    if ($isunknown(res_valid)) begin
       fail(at_clk(cycle), "res_valid is unknown");
       return;
     end
 
     // A stalled beat stays put
-    if (held && !quiet) begin
+    if (held) begin
       if (res_valid !== 1'b1)
         fail(at_clk(cycle), "res_valid fell before its beat moved");
       else if (res_data !== held_data || res_last !== held_last)
@@ -704,12 +707,31 @@ module lsp_top_tb;
 
   // Ring output monitor
   int ring_check_index = 0;
+  int ring_checks_done = 0;
+  int ring_checks_skipped = 0;
+  int ring_reset_start = 0;
+  int ring_last_low = -1;
 
   function automatic void check_ring_edge(int cycle);
+    bit settled;
+
+    // Reset windows
+    if (ring_rst_n !== 1'b1) begin
+      if (ring_last_low != cycle - 1)
+        ring_reset_start = cycle;
+      ring_last_low = cycle;
+    end
+    settled = ring_last_low < 0 || cycle >= ring_reset_start + RESET_SETTLE;
+
     while (ring_check_index < ring_checks.size() && ring_checks[ring_check_index].cycle == cycle) begin
       ring_check_t check = ring_checks[ring_check_index];
       string where = $sformatf("ring cycle %0d (clk cycle %0d)", cycle, core_edge);
       ring_check_index++;
+      if (!settled) begin
+        ring_checks_skipped++;
+        continue;
+      end
+      ring_checks_done++;
       if ($isunknown(ring_out_valid) || ring_out_valid != check.valid)
         fail(where, $sformatf("ring_out_valid %b, expected %b (ring_expect.txt line %0d)",
                               ring_out_valid, check.valid, check.source_line));
@@ -762,7 +784,9 @@ module lsp_top_tb;
     if (line_cycles)
       report_line_cycles();
     $display("test %s: %0d clk cycles, %0d ring cycles, %0d records, %0d ring checks",
-             test_name, run_cycles, ring_edge, records_seen, ring_check_index);
+             test_name, run_cycles, ring_edge, records_seen, ring_checks_done);
+    if (ring_checks_skipped > 0)
+      $display("%0d ring_out checks fell before a ring reset took effect and were not made", ring_checks_skipped);
     if (fail_count > PRINT_LIMIT)
       $display("%0d more failures not shown", fail_count - PRINT_LIMIT);
     if (fail_count == 0)

@@ -1,0 +1,31 @@
+# Flat timing across the partitions and the top: make flat-timing
+#
+# Inputs are the sign-off runs' own netlists and extracted parasitics, or with
+# FLAT_FROM=flow the flow's final results. {corner} stands for SS or FF.
+
+FLAT_FROM ?= signoff
+FLAT_OUT ?= build/flat/run
+FLAT_TIMEOUT ?= 1800
+
+ifeq ($(FLAT_FROM),flow)
+flat_netlist = build/flow/$(1)/results/6_final.v
+flat_spef = build/flow/$(1)/results/6_final.spef
+else
+flat_netlist = build/signoff/$(1)/layout/final.v
+flat_spef = build/signoff/$(1)/parasitics/{corner}.spef
+endif
+
+FLAT_TOP_NETLIST ?= $(call flat_netlist,lsp_top)
+FLAT_LANE_NETLIST ?= $(call flat_netlist,lsp_lane)
+FLAT_FIT_NETLIST ?= $(call flat_netlist,lsp_fit)
+FLAT_TOP_SPEF ?= $(call flat_spef,lsp_top)
+FLAT_LANE_SPEF ?= $(call flat_spef,lsp_lane)
+FLAT_FIT_SPEF ?= $(call flat_spef,lsp_fit)
+
+.PHONY: flat-timing
+flat-timing:
+	@FLAT_OUT='$(FLAT_OUT)' FLAT_TIMEOUT='$(FLAT_TIMEOUT)' \
+	FLAT_TOP_NETLIST='$(FLAT_TOP_NETLIST)' FLAT_LANE_NETLIST='$(FLAT_LANE_NETLIST)' \
+	FLAT_FIT_NETLIST='$(FLAT_FIT_NETLIST)' FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
+	FLAT_LANE_SPEF='$(FLAT_LANE_SPEF)' FLAT_FIT_SPEF='$(FLAT_FIT_SPEF)' \
+	scripts/flat_timing.sh
