@@ -54,11 +54,11 @@ $(1)-synth:
 
 $(1)-floorplan: $(1)-synth
 	@$(call flow_key,$(2),floorplan,synth,Floorplan Routing,$(flow_common_scripts) \
-	  flow/scripts/floorplan_$(1).tcl flow/scripts/pdn_$(3).tcl $(flow_floorplan_inputs_$(1))) \
+	  flow/scripts/floorplan_$(1).tcl flow/scripts/pdn_$(3).tcl $(wildcard flow/scripts/floorplan_$(1)_*.tcl) $(flow_floorplan_inputs_$(1))) \
 	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
 
 $(1)-gplace: $(1)-floorplan
-	@$(call flow_key,$(2),gplace,floorplan,Placement Routing,flow/scripts/scan_stitch.tcl) \
+	@$(call flow_key,$(2),gplace,floorplan,Placement Routing,flow/scripts/scan_stitch.tcl $(wildcard flow/scripts/place_$(1)_*.tcl)) \
 	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -147,3 +147,14 @@ top-synth-ci:
 	  SYNTH_BLACKBOXES='lsp_lane lsp_fit' do-yosys-canonicalize do-yosys
 	mkdir -p $(FLOW_BUILD)/lsp_top/results
 	cp $(FLOW_BUILD)/lsp_top_ci/results/1_2_yosys.v $(FLOW_BUILD)/lsp_top/results/1_synth.v
+
+# Layout pictures of the routed levels for runs/pictures (route_picture.py)
+.PHONY: pictures
+pictures: lane-final fit-final top-final
+	@for level in lsp_lane lsp_fit lsp_top; do \
+	  size="1600 1400"; \
+	  if [[ $$level == lsp_top ]]; then size="2400 520"; fi; \
+	  set -- $$size; \
+	  LSP_GDS=$(FLOW_BUILD)/$$level/results/6_final.gds LSP_PNG=runs/pictures/$${level}_route.png \
+	    LSP_PNG_WIDTH=$$1 LSP_PNG_HEIGHT=$$2 klayout -zz -r flow/scripts/route_picture.py || exit 1; \
+	done

@@ -70,7 +70,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source $::env(LSP_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+if {[catch {repair_timing_helper} message]} {
+  utl::warn FLW 954 "Timing repair after the tree stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -36,12 +36,13 @@ foreach partition $partitions {
 # Rows only in the band. The channels between the partitions hold routing
 # only, since rows that narrow beside a block get no taps. The band above the
 # fit engine is kept for the lane buses converging on its ports, so the top's
-# own logic settles above lanes 1 and 2.
+# own logic settles above lanes 1 and 2. Its top 8 rows stay, because the clock
+# root under the clk pin and its first buffers must sit there.
 set halo $::env(MACRO_ROWS_HALO_Y)
 set fit_box [[lindex $fit 0] getBBox]
 cut_rows_in [list [list $x0 $y0 $x1 [expr {$partition_top + $halo}]] \
   [list [expr {[ord::dbu_to_microns [$fit_box xMin]] - $halo}] $y0 \
-    [expr {[ord::dbu_to_microns [$fit_box xMax]] + $halo}] $y1]]
+    [expr {[ord::dbu_to_microns [$fit_box xMax]] + $halo}] [expr {$y1 - 8 * 0.27}]]]
 
 # Pixel pins straight under the lanes' own pixel pins
 foreach lane $lanes {
@@ -68,3 +69,4 @@ place_edge_pins [ports rst_n line_trig timebase* res_ready res_valid res_last re
 # East edge, within the band: ring, test controls and scan
 place_edge_pins [ports ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data* \
   test_mode scan_en scan_in* scan_out*] east M4 [expr {$partition_top + 2}] [expr {$y1 - 0.5}]
+
