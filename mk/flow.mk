@@ -158,3 +158,13 @@ pictures: lane-final fit-final top-final
 	  LSP_GDS=$(FLOW_BUILD)/$$level/results/6_final.gds LSP_PNG=runs/pictures/$${level}_route.png \
 	    LSP_PNG_WIDTH=$$1 LSP_PNG_HEIGHT=$$2 klayout -zz -r flow/scripts/route_picture.py || exit 1; \
 	done
+
+# ECO on a routed level: LVT cells on setup paths within LSP_ECO_MARGIN ps go to
+# SLVT in place (no wire changes), then the GDS is written again. Not part of
+# the default chain.
+LSP_ECO_MARGIN ?= 15
+.PHONY: lane-eco-vt fit-eco-vt top-eco-vt
+lane-eco-vt fit-eco-vt top-eco-vt: %-eco-vt:
+	$(call flow_orfs,$(flow_level_$*)) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' \
+	  LSP_ECO_MARGIN=$(LSP_ECO_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=6_2_eco_vt
+	$(call flow_orfs,$(flow_level_$*)) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-gds
