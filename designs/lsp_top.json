@@ -88,7 +88,8 @@
    "+test=errors",
    "+test=fifo",
    "+test=result_order",
-   "+test=centroid"
+   "+test=centroid",
+   "+test=threshold"
   ]
  },
  "spec": "doc/interface.rst",

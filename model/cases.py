@@ -245,7 +245,6 @@ class Case:
         per_spot = {spot: [] for spot in range(4)}
         fixed = []
         uses_delay = set()
-        uses_late = set()
         for f, (low, high), _, execute in plan.core_writes:
             write = (f.node, f.space, write_addr(f), f.value)
             spot = affected_spot(f)
@@ -257,14 +256,8 @@ class Case:
                 fixed.append(m.CoreWrite(low, *write))
                 continue
             spot_lines = lines[spot]
-            if f.node < 4 and f.addr in (m.WIN_LEN, m.SEARCH_LEN):
+            if f.node < 4 and f.addr in (m.WIN_LEN, m.SEARCH_LEN, m.LOST_LEVEL):
                 times = [low] + [line.sol + 0.5 for line in spot_lines if low < line.sol < high]
-            elif f.node < 4 and f.addr == m.LOST_LEVEL:
-                near = [line for line in spot_lines if line.complete and line.sol <= high
-                        and line.close + m.POSITION_AGE >= low]
-                times = [low, high] if near else [low]
-                if near:
-                    uses_late.add(spot)
             elif f.node < 4:
                 times = [low]
             else:
@@ -278,8 +271,7 @@ class Case:
         for spot in range(4):
             axes = per_spot[spot] + [[None]]
             delays = [1, m.RECORD_LATENCY] if spot in uses_delay else [1]
-            lates = [False, True] if spot in uses_late else [False]
-            combinations[spot] = list(itertools.product(itertools.product(*axes), delays, lates))
+            combinations[spot] = list(itertools.product(itertools.product(*axes), delays))
         count = max(len(c) for c in combinations.values())
         if count > MAX_ALTERNATIVES:
             raise CaseError(f"{self.name}: {count} alternatives; space the configuration writes further")
@@ -287,13 +279,11 @@ class Case:
         for k in range(count):
             writes = list(fixed)
             delay = []
-            late = []
             for spot in range(4):
-                chosen, d, lost_late = combinations[spot][k % len(combinations[spot])]
+                chosen, d = combinations[spot][k % len(combinations[spot])]
                 writes += [w for w in chosen if w is not None]
                 delay.append(d)
-                late.append(lost_late)
-            result.append((writes, m.Choice(tuple(delay), tuple(late))))
+            result.append((writes, m.Choice(tuple(delay))))
         return result
 
     # files
@@ -1139,6 +1129,117 @@ def centroid_case():
     return case
 
 
+def threshold_case():
+    case = Case("threshold", 110)
+    lane = 0
+    sensor = Sensor(case.rng, [])
+    sensor.dark_fill = m.pixels_word([0x0650] * 8)
+    sensor.gain_fill = m.pixels_word([0x4A5B] * 8)
+    case.setup_tables({lane: sensor}, {lane: [1024.0]}, height_words=1)
+
+    # Every bit of both calibration RAMs written as one and as zero on one word, read
+    # back each time; the pattern stays and the lines below use it
+    pattern = 0x7FFF_A5A5_5A5A_C3C3_3C3C_0F0F_F0F0_8001
+    full = (1 << 128) - 1
+    word = 100
+    for space in (1, 2):
+        for value in (pattern ^ full, pattern):
+            case.write(lane, word, value, space=space, ordered=False)
+            case.read(lane, word, space=space, ordered=False)
+
+    # A dark word at a register number changes no register
+    case.write(lane, 1, sensor.dark_fill, space=1)
+    case.read(lane, m.SEARCH_LEN)
+
+    dark = np.full(m.LINE_PIXELS, 0x0650, dtype=np.int64)
+    gain = np.full(m.LINE_PIXELS, 0x4A5B, dtype=np.int64)
+    dark[8 * word:8 * word + 8] = m.dark_gain_word_pixels(pattern)
+    gain[8 * word:8 * word + 8] = m.dark_gain_word_pixels(pattern)
+
+    # A broad spot with a fringe, corrected at a gain that uses every partial product.
+    # The last word is corrected exactly (gain 1, small darks): its pixels 0 and 1 bring
+    # S0 to one below a multiple of 4096, and pixel 2 (dark 15) adds one when it is 1.
+    x = np.arange(m.LINE_PIXELS)
+    envelope = 2000.0 * np.exp(-0.5 * ((x - 1030.0) / 400.0) ** 2)
+    raw = 100.0 + envelope * (1.0 + 0.7 * np.cos(2 * np.pi * FREQ_DEFAULT * (x - 1030.4) / 2 ** 24))
+    raw = np.clip(np.round(raw + case.rng.normal(0.0, 1.5, m.LINE_PIXELS)), 0, 4095).astype(np.int64)
+    raw[2040:] = 0
+    rest = int(m.correct(raw, dark, gain).sum())
+    level = rest // 4096 + 1
+    needed = 4096 * level - 1 - rest
+    tune_dark = [0, 16 - needed % 16, 15, 0, 0, 0, 0, 0]
+    raw[2040] = needed // 16
+    raw[2041] = 1 if needed % 16 else 0
+    case.write(lane, 255, m.pixels_word(tune_dark), space=1, ordered=False)
+    case.write(lane, 255, m.pixels_word([16384] * 8), space=2, ordered=False)
+    dark[2040:] = tune_dark
+    gain[2040:] = 16384
+    below = case.image(raw.copy())
+    raw[2042] = 1
+    at_level = case.image(raw)
+    if int(m.correct(raw, dark, gain).sum()) != 4096 * level:
+        raise CaseError("threshold: S0 is not at the lost threshold")
+    case.write(lane, m.LOST_LEVEL, level, ordered=False)
+
+    # The last line below searches the whole line. PHASE_OFS puts its fine phase within
+    # a few units of half a turn from the coarse phase, where the unwrap turns over.
+    unwrap_raw = spot_image(sensor, case.rng, 1200.0, 1200.3, sigma=60.0)
+    y = m.correct(unwrap_raw, dark, gain)
+    position = m.centroid(y, 0, m.LINE_BEATS, 40)[3]
+    first, width = m.fit_window(position, m.LANE_RESET[m.WIN_LEN])
+    psi = m.fit(y, position, first, width, FREQ_DEFAULT, 0, [0] * 256).psi
+    coarse = (FREQ_DEFAULT * position) >> 12
+    for step in (0, 1, -1, 2, -2, 3, -3, 4):
+        fine = (coarse + 32768 + step) % 65536
+        if (fine & 4) == 0 and step <= 0 or (fine & 4) and step > 0:
+            break
+    phase_ofs = (psi - fine) % 65536
+    if (coarse - fine + 32768) >> 16 == (coarse - (fine ^ 4) + 32768) >> 16:
+        raise CaseError("threshold: the unwrap line does not sit at a turn-over")
+    case.write(m.NODE_FIT, 2, phase_ofs, ordered=False)
+
+    # Height words around that line differ, so that a turn more or less shows
+    for i in range(145, 156):
+        case.write(m.NODE_FIT, i, height_table_word(lane, i), space=1, ordered=False)
+    start = case.settled()
+
+    # S0 one below the threshold is lost, at the threshold it is not
+    t = case.line(lane, start, below) + 100
+    t = case.line(lane, t, at_level) + 100
+
+    # LOST_LEVEL raised during a line counts from the next line on
+    sol = t
+    t = case.line(lane, sol, at_level) + 100
+    raise_frame = case.write(lane, m.LOST_LEVEL, level + 1, not_before=at(sol))
+    low, high = r.write_windows(raise_frame)[0]
+    if low <= sol or high >= t:
+        raise CaseError(f"threshold: the LOST_LEVEL write lands in {low:.0f} .. {high:.0f}, line at {sol}")
+    t = case.line(lane, t, at_level) + 100
+
+    # A line that opens 24 to 30 cycles after a lost line waits for that line's result
+    # and then searches the whole line. Its spot lies outside the window that the lost
+    # line searched, around the spot of the line before it.
+    case.write(lane, m.LOST_LEVEL, 40, not_before=at(t + 50), ordered=False)
+    case.write(lane, m.SEARCH_LEN, 400, not_before=at(t + 50), ordered=False)
+    start = case.settled()
+    near = case.image(spot_image(sensor, case.rng, 1500.0, 1500.4, sigma=40.0))
+    dark_line = case.image(spot_image(sensor, case.rng, 1024.0, 1024.0, peak=0.0))
+    far = case.image(spot_image(sensor, case.rng, 500.0, 500.2, sigma=40.0))
+    t = start
+    for gap in range(24, 31):
+        t = case.line(lane, t, near) + 60
+        t = case.line(lane, t, dark_line) + gap
+        t = case.line(lane, t, far) + 1
+    t = case.line(lane, t, dark_line) + 100
+    t = case.line(lane, t, case.image(unwrap_raw))
+
+    case.triggers += [e.cycle - 30 for e in case.entries]
+    end = at(t + m.RECORD_LATENCY)
+    case.read(lane, m.LOST_LEVEL, not_before=end, ordered=False)
+    case.read(lane, m.POSITION, not_before=end, ordered=False)
+    return case
+
+
 CASES = {
     "workload": lambda: workload(False),
     "workload_staggered": lambda: workload(True),
@@ -1151,6 +1252,7 @@ CASES = {
     "fifo": fifo_case,
     "result_order": result_order_case,
     "centroid": centroid_case,
+    "threshold": threshold_case,
 }
 
 

@@ -272,6 +272,12 @@ class Lane(unittest.TestCase):
         lines = m.run(stimulus(entries, [spot_line(1000)]), writes).lines
         self.assertEqual([line.width for line in lines], [m.WINDOW_LIMIT, 256])
 
+    def test_lost_level_at_sol(self):
+        entries = [m.LineEntry(0, 300, 0), m.LineEntry(0, 900, 0)]
+        writes = tables() + [m.CoreWrite(300.5, 0, 0, m.LOST_LEVEL, 60000)]
+        lines = m.run(stimulus(entries, [spot_line(1000)]), writes).lines
+        self.assertEqual([line.lost for line in lines], [False, True])
+
     def test_reset(self):
         entries = [m.LineEntry(0, 300, 0), m.LineEntry(0, 1003, 0), m.LineEntry(1, 1004, 0)]
         lines = m.run(stimulus(entries, [uniform_line()], resets=((None, 100), (900, 1000))), tables()).lines
