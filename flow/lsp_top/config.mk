@@ -59,13 +59,15 @@ export LSP_UNBUFFERED_PORTS = pix*
 # here on, with the partitions' slow and fast views.
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LSP_BUILD)/lsp_lane/views/lsp_lane_slow.lib $(LSP_BUILD)/lsp_fit/views/lsp_fit_slow.lib
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LSP_BUILD)/lsp_lane/views/lsp_lane_fast.lib $(LSP_BUILD)/lsp_fit/views/lsp_fit_fast.lib
-# The tree reaches the partitions' clock pins at the latency of the top's own
-# flip-flops (-no_insertion_delay). Balanced against the partitions' insertion
-# delay instead, the builder put a 250 ps delay chain ahead of the top's
-# register tree but none ahead of its clock gates, which left 340 ps of skew
-# at the gates and hold misses of 150 ps on the scan paths.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -buf_list "BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L"
+# The tree balances the partitions' clock pins against their insertion delay
+# and puts a delay ahead of the top's register tree. The clock gates, which
+# the builder leaves ahead of that delay, are moved onto the register tree.
+# Hold is not repaired here: the top's tree leaves its registers 200 ps apart
+# along the band, and hold repair ran out of buffers (RSZ-0060) after 2,251 of
+# them, which then crowded the band's routing.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export LSP_MOVE_CLOCK_GATES = 1
+export LSP_POST_CTS_REPAIR = setup
 export PRE_CTS_TCL = $(LSP_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(LSP_SCRIPTS)/cts_post.tcl
 export LSP_SDC = $(SDC_FILE)
@@ -77,9 +79,10 @@ export SKIP_REPORT_METRICS = 1
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Hold repair after the tree runs out of buffers on the gated record entries
-# (RSZ-0060), so global routing repeats no repair
+# No repair at global route either, and the route goes on where the band
+# stays congested, so that the layout can be judged
 export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # M8 and M9 carry the mesh but have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LSP_SCRIPTS)/final_pre.tcl
 export ADDITIONAL_GDS = $(LSP_BUILD)/lsp_lane/results/6_final.gds $(LSP_BUILD)/lsp_fit/results/6_final.gds

@@ -64,13 +64,22 @@ foreach entry $::lsp_sram_clocks {
     [ord::dbu_to_microns $best_distance]]
 }
 
+if {[info exists ::env(LSP_MOVE_CLOCK_GATES)] && $::env(LSP_MOVE_CLOCK_GATES)} {
+  source $::env(LSP_SCRIPTS)/cts_move_gates.tcl
+}
+
 # Port budgets follow the tree: the constraints are read again with the
-# propagated clocks, then setup and hold are repaired at both corners
+# propagated clocks, then setup and hold are repaired at both corners, or
+# setup alone where LSP_POST_CTS_REPAIR says so
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source $::env(LSP_SDC)
 estimate_parasitics -placement
-if {[catch {repair_timing_helper} message]} {
+set repair_args {}
+if {[info exists ::env(LSP_POST_CTS_REPAIR)] && $::env(LSP_POST_CTS_REPAIR) eq "setup"} {
+  set repair_args -setup
+}
+if {[catch {repair_timing_helper {*}$repair_args} message]} {
   utl::warn FLW 954 "Timing repair after the tree stopped: $message"
 }
 detailed_placement
