@@ -5,9 +5,9 @@ LEVELS := lsp_top lsp_lane lsp_fit
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all ci lock bench function early signoff clean-signoff
+.PHONY: all ci lock bench function early clean-signoff
 
-all: ci
+all: signoff
 
 include $(wildcard mk/*.mk)
 

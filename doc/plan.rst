@@ -334,4 +334,11 @@ through every chain, a four-state simulation in which no control output is
 unknown after reset, flat timing across both levels, the line-buffer read
 latency of the farthest lanes, the SLVT share and the floorplan targets.
 
-RTL freeze has not been declared. The outline above is an estimate until then.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit ``bd697c7``, and the outline above is fixed
+with it: a die of 722.736 x 144.18 um (104,204 um2, 5.01:1) with partitions
+of 130.086 x 121.5 um (lanes) and 152.28 x 121.5 um (fit engine) and channels
+of 11.988 um. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and is recorded with it.
