@@ -4,3 +4,7 @@ fit-ppc4-place,a5602f9,lsp_fit,placement repair,-0.3,-1.1,,0,,16858.4,48572,PIXE
 lane-place,a5602f9,lsp_lane,placement repair,43.0,0.0,,0,,14669.3,17612,read-port output registers to lb_rd_data limit
 top-place,a5602f9,lsp_top,placement repair,93.3,0.0,,0,,104573.2,7914,partitions as placed abstracts; res_ready to NO_TRIG_COUNT limits
 top-place-2,9e340a1,lsp_top,placement repair,30.7,0.0,,0,,98891.9,8758,fit outline at 4 pixels a cycle; scan_in to u_lane0 (200 ps func budget) limits
+lane-route-1,9c56677,lsp_lane,signoff (routed),26.2,0.0,12.1,0,0,15266.7,21441,scan_en unbuffered (81 ns slew); IR 0.74%; crossings unlisted
+fit-route-1,9c56677,lsp_fit,signoff (routed; run stopped before power),-5.5,-5.5,,0,,17915.3,,scan_en unbuffered; one setup miss in u_array
+lane-route-2,c097140,lsp_lane,signoff (routed),32.4,0.0,14.1,0,0,15266.7,21569,SIGNOFF PASS once mutants reached 27/30 (c260911)
+fit-route-2,bd697c7,lsp_fit,signoff (routed),-19.1,-43.5,9.1,0,0,17915.3,58068,u_reference/square_index to u_array/cc_pair carry chain
