@@ -60,12 +60,12 @@ second reading of the plan and the requirements.
      - The read-port pins could not sit at the lane's middle, so the end lanes' runs differ.
      - minor
      - The pins sit above the line-buffer channel. The longer end-lane run sets the band's timing.
-     - flat timing of the lane 0 and lane 3 read paths at SS (not run yet)
+     - ``make flat-timing`` (lane 0 and lane 3 read paths at SS and FF) and ``make read-latency`` on the routed netlists
    * - R10
      - The top's logic would sit at 63% density above the fit engine, where the lane buses converge.
      - minor
-     - The top's logic sits in the band above lanes 1 and 2.
-     - top placement density and congestion map (``runs/``)
+     - The top's logic sits in the band above lane 2, next to the result pins, and the band above the fit engine keeps only its top 8 rows (for the clock root).
+     - global-route congestion of the top (``runs/first-full-pass.rst``): the band above lanes 2 and 3 still overflows, so this stays open
    * - R11
      - A toggle synchronizer's half could be cleared by the other domain's reset within a cycle of the toggle it had to hide.
      - minor

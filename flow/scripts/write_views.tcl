@@ -21,7 +21,7 @@ set name $::env(DESIGN_NAME)
 set views $::env(LSP_VIEWS_DIR)
 if {$::env(CORNER) eq "WC"} {
   write_timing_model -library_name ${name}_slow -cell_name $name $views/${name}_slow.lib
-  write_abstract_lef -bloat_occupied_layers $views/$name.lef
+  write_abstract_lef $views/$name.lef
 } elseif {$::env(CORNER) eq "TC"} {
   write_timing_model -library_name ${name}_typical -cell_name $name $views/${name}_typical.lib
 } else {
