@@ -87,7 +87,7 @@ $(1)-cts: $(1)-repair
 	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' do-cts
 
 $(1)-grt: $(1)-cts
-	@$(call flow_key,$(2),grt,cts,Routing,) \
+	@$(call flow_key,$(2),grt,cts,Routing,$(wildcard flow/scripts/grt_pre_$(1).tcl)) \
 	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' do-5_1_grt
 
 $(1)-route: $(1)-grt

@@ -83,6 +83,11 @@ export MAX_ROUTING_LAYER = M7
 # stays congested, so that the layout can be judged
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(LSP_SCRIPTS)/grt_pre_top.tcl
+# The band over lanes 2 and 3 overflows at global route (lanes 2 and 3 send
+# their read buses west under the top's own logic), so detailed routing stops
+# after 12 passes and leaves what it cannot mend to the sign-off report
+export DETAILED_ROUTE_END_ITERATION = 12
 # M8 and M9 carry the mesh but have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LSP_SCRIPTS)/final_pre.tcl
 export ADDITIONAL_GDS = $(LSP_BUILD)/lsp_lane/results/6_final.gds $(LSP_BUILD)/lsp_fit/results/6_final.gds

@@ -9,7 +9,7 @@ through per-spot tables. The top stamps each line with the time base and
 sends one 128-bit record per spot per line. Configuration arrives on a
 register ring on its own 50 MHz clock.
 
-![Top-level placement](runs/pictures/lsp_top_place.png)
+![Routed lane](runs/pictures/lsp_lane_route.png)
 
 The design has three levels: `lsp_lane` (hardened once, placed four times),
 `lsp_fit` and `lsp_top`. The specification is in `doc/plan.rst` (levels,
@@ -18,69 +18,70 @@ registers, arithmetic). The review table is `doc/design_review.rst`.
 
 ## Status
 
-Nothing is signed off. RTL freeze has not been declared, so the outline is
-still an estimate. Every level is synthesized, scan-stitched and placed at
-941 ps. Clock trees, routing, GDS and the full `signoff run` of each level
-have not been made yet. Placement figures come from the flow at commit
-a5602f9, and the top's from 9e340a1 (`runs/trial-placement.rst`); bench, coverage and mutant figures from
-commit 72a9ada and later, as rerun by `make ci`.
+`lsp_lane` is signed off: `signoff run` gives SIGNOFF PASS on its routed
+layout (commit c260911, figures in `runs/signoff.csv`). `lsp_fit` is routed
+and passes every check but setup at SS, which misses by 19.1 ps on 3 of
+10,618 endpoints (commit c054832). `lsp_top` is not routed yet: its global
+routing did not converge in the band above lanes 2 and 3, and its clock tree
+leaves its own registers about 200 ps apart along the band. RTL freeze is
+declared as of commit bd697c7 and the outline is fixed (`doc/plan.rst`, RTL
+freeze). `runs/first-full-pass.rst` is the record of this pass, and
+`signoff/pending` lists the misses of the signed-off levels.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | lane +43.0 ps, fit -0.3 ps (a5602f9), top +30.7 ps (9e340a1) (scan flops, 5% OCV, 28 ps uncertainty, ideal clocks) | trial placement |
-| core clock at SS and FF, routed, extracted | setup and hold met | not run | |
-| throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload`, 72a9ada |
-| bench | every run passes | 11 of 11 runs pass at every level (3.2 s) | `make bench`, 72a9ada |
-| coverage | 90% lines and branches | 98.2% lines, 97.3% branches | `signoff --only coverage`, 72a9ada |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, 72a9ada |
-| constraints | locked budgets, no blanket exceptions | `signoff --early` passes (lock, sdc, constrained, exceptions, taps) at every level | `make ci` |
-| cells | lane 18,000, fit 27,000, top 8,500 (estimates) | lane 17,612, fit 48,572 at `PIXELS_PER_CYCLE` = 4, top 8,758 (placed, taps excluded) | trial placement, a5602f9 |
-| SLVT share | at most 25% | lane 0%, fit 1.9%, top 0% | trial placement, a5602f9 |
-| line-buffer read latency | at most 6 cycles, farthest lane | 5 cycles by construction (lane unit bench); routed figure not run | `doc/plan.rst` |
-| outline | 5:1 strip at 54% and 52%, channels at most 12 um | estimate: die 746.6 x 135.0 um (5.5:1), channels 11.988 um, lane 56.2% and fit 55.3% placed | trial placement, a5602f9 |
-| static IR drop | 2% per rail (0.5% per partition, 1.5% top) | not run | |
-| DRC, LVS, antennas | clean | not run | |
-
+| core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run`, lane, c260911 |
+| core clock, fit engine | same | setup -19.1 ps (SS, 3 endpoints), hold +9.1 ps (FF) | `signoff run`, fit, c054832 |
+| core clock, top and flat | same | not measured: the top is not routed | |
+| throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload`, c054832 |
+| bench | every run passes, RTL and netlists | 12 of 12 runs; the routed lane and fit netlists pass from four start states | `signoff run`, lane and fit |
+| coverage | 90% lines and branches | lane 99.3% / 98.1%, fit 98.1% / 97.3%, top 98.5% / 97.6% | `signoff run` |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 and 19, fit 29 and 18, top 28 and 19 (default draw) | `signoff run` |
+| cells | lane 18,000, fit 27,000, top 8,500 (estimates) | logic cells of the final netlists: lane 16,663, fit 44,246 (at `PIXELS_PER_CYCLE` = 4); top about 8,800 placed | `signoff run` |
+| SLVT share | at most 25% | lane 0.4%, fit 2.8% (routed) | `scripts/check_floorplan.tcl` on `6_final` |
+| line-buffer read latency | at most 6 cycles, farthest lane | 5 cycles for every lane (routed partitions with the placed top) | `make read-latency` |
+| outline | 5:1 strip at 54% and 52%, channels at most 12 um | 722.736 x 144.18 um (5.01:1), channels 11.988 um; 54.0% and 52.0% placed, 56.5% and 56.8% routed | `doc/plan.rst`, `signoff run` |
+| static IR drop | 2% per rail (0.5% per partition, 1.5% top) | lane 0.22%, fit 0.17%; top not measured | `signoff run` |
+| DRC, LVS | clean | lane and fit clean | `signoff run` |
 
 Open items:
-- Clock trees, routing, GDS, extracted timing at SS and FF in both modes,
-  power, IR drop, DRC and LVS at every level, and flat timing across the
-  hierarchy. None of these has run.
-- The fit engine is 48,572 cells at `PIXELS_PER_CYCLE` = 4, against an
-  estimate of 27,000; at 8 it was 71,260. We set 4, the value nearest the
-  estimate, so the window limit is 512 pixels. Only 4 and 8 are supported.
-- The die is 5.5:1, not 5:1, because the fit engine is wider than planned. The
-  outline is fixed at RTL freeze.
-- The top's logic sits above lane 2 and the east end of the band, not above
-  lanes 1 and 2 as the plan asks (review R10); it needs a placement region.
-- Three mutants of the default draw survive: an SRAM enable held high while
-  idle and a reset value that the fit engine never reads (both equivalent at
-  the top's ports), and the overrun expiry, which no legal traffic reaches.
-  With `--seed 3` the all-modules draw falls to 25 of 30.
-- The top's logic sits above lane 2 because the stamp lookup in the record
-  unit is combinational within one cycle; spread over lanes 1 and 2 it failed
-  by 582 ps. Registering the lookup would let the plan's placement close.
-- The partitions' placed timing models give a negative clock-to-output on
-  `lb_rd_data`, so the top's lane-bus paths show too much slack. Only flat
-  timing will judge the farthest read-port run (review R9).
-- In shift mode OpenSTA leaves registers behind clock gates untimed in the
-  flow's reports (an ICG with SE held at 1); `signoff` times them.
-- The scan shift simulation through every chain, the four-state simulation,
-  flat timing and the read-latency check on the routed netlist are not
-  written yet.
+- The top. Its band over lanes 2 and 3 carries both lanes' read buses and
+  the top's own logic, and global routing did not converge there (GRT-0228
+  after 45 minutes). The partitions' abstracts now keep their real
+  obstructions instead of blocking every layer, so the top can route over
+  them; that run is under way. The top's clock tree leaves its registers
+  about 200 ps apart along the band, and the clock gates of the record and
+  stamp FIFOs need moving onto the register tree; hold is not repaired at the
+  top until the tree is reworked (`runs/first-full-pass.rst`).
+- Flat timing has not run, since it needs the routed top. The scan shift
+  simulation (16 chains, 19,206 flip-flops), the four-state simulation (no
+  unknown control output) and the read latency (5 cycles, limit 6) pass on
+  the routed partitions with the placed top (`runs/own-checks.rst`), but not
+  yet on a routed top.
+- The fit engine misses setup at SS by 19.1 ps on a ripple carry in the
+  array (`signoff/pending`).
+- Insertion delay is 202 ps in the lane and 272 ps in the fit engine; the
+  common target of the plan is not built yet.
+- The partitions' hold repair puts about 3,200 buffers on scan inputs, which
+  raises their routed utilization to 56.5% and 56.8%.
+- Known weak tests: the dropped-line counter's saturation (65,535 lines) and
+  the overrun expiry are not reached by any run, and several mutants are
+  equivalent at the top's ports (`runs/mutants.rst`).
+- The fit engine is 44,246 logic cells at `PIXELS_PER_CYCLE` = 4 against an
+  estimate of 27,000; at 8 it was about 67,800.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lsp_pkg.sv` holds `PIXELS_PER_CYCLE` |
-| `tb/` | top-level testbench, its run list and the bench's SRAM models |
+| `tb/` | top-level testbench, its run list, the bench's SRAM models, and the benches of the scan shift (`tb/scan/`) and netlist simulations (`tb/gate/`) |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | bench stimulus and expected records, generated by `model/cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration and our own Tcl hooks per level |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration per level |
-| `scripts/` | our own checks (floorplan and scan targets, landing checks) |
+| `scripts/` | our own checks (floorplan and scan targets, scan shift, netlist simulations, flat timing, landing checks) and the generator of `designs/*.json` |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `doc/` | plan, interface and review table |
 
@@ -88,7 +89,7 @@ Open items:
 
 The build needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys,
-OpenROAD, Verilator 5 and Python 3.11. Nothing is copied from the kit.
+OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout and Python 3.11. Nothing is copied from the kit.
 
 `build/` holds every generated result. It may be a link to a cache folder.
 
@@ -102,3 +103,13 @@ OpenROAD, Verilator 5 and Python 3.11. Nothing is copied from the kit.
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make lane-place`, `fit-place`, `top-place` | synthesis, floorplan, scan, placement and placement repair of a level, with reports in `build/flow/LEVEL/reports/` |
 | `make lane-check`, `fit-check`, `top-check` | holds a placed level to the floorplan and scan targets |
+| `make lane-final`, `fit-final`, `top-final` | the level through the clock tree, routing, fill and GDS (`build/flow/LEVEL/results/6_final.*`); the partitions' abstracts and Liberty views by `lane-views`, `fit-views` |
+| `make flow-check-final` | the floorplan, scan and SLVT check on the routed levels |
+| `make scan-sim` | scan shift simulation through every chain of the assembled netlists |
+| `make xcheck-sim` | four-state netlist simulation (Icarus): no control output unknown after reset |
+| `make read-latency` | line-buffer read latency of every lane on the routed netlists |
+| `make flat-timing` | flat timing in `sta` across both levels with every instance's parasitics, both modes, SS and FF |
+| `make signoff` (or `make`) | rebuilds every level to GDS, runs `signoff run --record` on each level and then the checks above; hours |
+| `make pictures` | layout pictures of the routed levels into `runs/pictures/` |
+| `make fit-eco-vt` | optional ECO: LVT cells on failing setup paths of a routed level to SLVT |
+| `make designs` | writes `designs/*.json` from `rtl/` and `tb/runs.txt` |
