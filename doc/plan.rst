@@ -190,12 +190,14 @@ the middle, so its farthest lanes are one lane away on either side. All lanes
 are placed unmirrored (R0), so every lane's pixel pins keep the receivers'
 order.
 
-ASAP7's M7 is vertical and M8 carries the chip's power, so no top-level signal
-can run east-west over a partition. The band carries the four 128-bit read
-buses, the ring, the scan chains and the clock trunk on M2, M4 and M6. The
-top's own logic sits in the band above lanes 1 and 2, close to the north pins.
-The band above the fit engine is kept mostly for the lane buses that converge
-on its ports.
+ASAP7's M7 is vertical and M8 carries the chip's power, so east-west
+top-level wires run in the band or on the horizontal tracks (M2, M4, M6) that
+a partition leaves free. The partitions' abstracts therefore keep their real
+obstructions rather than blocking every layer. The band carries the four
+128-bit read buses, the ring, the scan chains and the clock trunk. The top's
+own logic sits in the band above lane 2, close to the north pins, and the band
+above the fit engine keeps only its top 8 rows, for the clock root, so that
+the lane buses converge on the fit engine's ports without competing with cells.
 
 .. list-table:: Pins
    :header-rows: 1
