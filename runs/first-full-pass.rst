@@ -125,13 +125,36 @@ The top took several tries, each stopped at the tree or at global routing.
    fit engine, and global routing did not converge in 60 extra iterations.
    With no region, 2,251 hold buffers in the band overflowed it too.
 
-The run recorded here goes back to the stock tree, moves each clock gate onto
-the register tree (``flow/scripts/cts_move_gates.tcl``) and repairs setup
-only, with congestion allowed at global routing, so that the layout can be
-judged. The top's hold is therefore open: its register tree spreads about
-200 ps along the 720 um band.
+The last runs go back to the stock tree, move each clock gate onto the
+register tree (``flow/scripts/cts_move_gates.tcl``) and repair setup only,
+with congestion allowed at global routing, so that the layout can be judged.
+After the tree the top stood at -204 ps setup and -363 ps hold (OpenROAD,
+placement parasitics); its register tree spreads about 200 ps along the
+720 um band.
 
-Next for the top: a clock structure of its own along the band (a trunk with
-taps above each partition, and gates cloned per tap), the record and stamp
-logic kept within one tap's reach, and then hold repair with room left in the
-band.
+With the partitions' abstracts blocking M1 to M6 everywhere
+(``write_abstract_lef -bloat_occupied_layers``), the only capacity over a
+partition was M7, which is vertical, and the band over lanes 2 and 3, where
+both lanes' read buses run west under the top's own logic, did not converge
+(about 10,000 gcells of overflow in the congestion report, then GRT-0228
+after 45 minutes). The abstracts now keep their real obstructions, which
+more than doubled the horizontal resources (M6 from 567,000 to 1,541,000)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             1037407        184614           17.80%             1 /  0 / 23
+   M6             1057161        102542            9.70%             9 /  0 / 7547
+   Total          6599070        654111            9.91%            12 /  5 / 7714
+
+The overflow is left in 102 gcells of M6 between x = 450 and 550 um, over
+lane 2. The flow's incremental route after power recovery stopped on it
+(GRT-0116), and once given the same leave, the parasitic estimate that
+follows refused the congested routes (EST-0005). No routed top exists yet, so
+the top's sign-off run, flat timing and the own checks on a routed top have
+not run.
+
+Next for the top, in this order: a clock structure of its own along the band
+(a trunk with taps above each partition and gates cloned per tap) so that
+hold can be repaired without thousands of buffers; the record and stamp logic
+kept within one tap's reach; and the lane read ports moved to the middle of
+the lane, so that lanes 2 and 3 no longer run their buses over each other's
+band. The last needs a new lane layout.

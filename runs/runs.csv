@@ -8,3 +8,5 @@ lane-route-1,9c56677,lsp_lane,signoff (routed),26.2,0.0,12.1,0,0,15266.7,21441,s
 fit-route-1,9c56677,lsp_fit,signoff (routed; run stopped before power),-5.5,-5.5,,0,,17915.3,,scan_en unbuffered; one setup miss in u_array
 lane-route-2,c097140,lsp_lane,signoff (routed),32.4,0.0,14.1,0,0,15266.7,21569,SIGNOFF PASS once mutants reached 27/30 (c260911)
 fit-route-2,bd697c7,lsp_fit,signoff (routed),-19.1,-43.5,9.1,0,0,17915.3,58068,u_reference/square_index to u_array/cc_pair carry chain
+top-route-1,c260911,lsp_top,global route (stopped),-204.3,,-362.7,about 10000 gcells,,102336.2,,abstracts block M1-M6; GRT-0228 after 45 min; setup-only repair after the tree
+top-route-2,faaa613,lsp_top,global route (stopped),-204.3,,-362.7,7714 (M6 over lane 2),,102336.2,,real abstract obstructions; GRT-0116 then EST-0005

@@ -21,12 +21,12 @@ registers, arithmetic). The review table is `doc/design_review.rst`.
 `lsp_lane` is signed off: `signoff run` gives SIGNOFF PASS on its routed
 layout (commit c260911, figures in `runs/signoff.csv`). `lsp_fit` is routed
 and passes every check but setup at SS, which misses by 19.1 ps on 3 of
-10,618 endpoints (commit c054832). `lsp_top` is not routed yet: its global
-routing did not converge in the band above lanes 2 and 3, and its clock tree
+10,618 endpoints (commit c054832). `lsp_top` is not routed yet: global
+routing leaves 7,714 gcells of M6 overflow over lane 2, and its clock tree
 leaves its own registers about 200 ps apart along the band. RTL freeze is
 declared as of commit bd697c7 and the outline is fixed (`doc/plan.rst`, RTL
 freeze). `runs/first-full-pass.rst` is the record of this pass, and
-`signoff/pending` lists the misses of the signed-off levels.
+`signoff/pending` lists every miss.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -45,14 +45,14 @@ freeze). `runs/first-full-pass.rst` is the record of this pass, and
 | DRC, LVS | clean | lane and fit clean | `signoff run` |
 
 Open items:
-- The top. Its band over lanes 2 and 3 carries both lanes' read buses and
-  the top's own logic, and global routing did not converge there (GRT-0228
-  after 45 minutes). The partitions' abstracts now keep their real
-  obstructions instead of blocking every layer, so the top can route over
-  them; that run is under way. The top's clock tree leaves its registers
-  about 200 ps apart along the band, and the clock gates of the record and
-  stamp FIFOs need moving onto the register tree; hold is not repaired at the
-  top until the tree is reworked (`runs/first-full-pass.rst`).
+- The top. Lanes 2 and 3 send their read buses west through the band over
+  lane 2, under the top's own logic. With the partitions' abstracts blocking
+  every layer, global routing did not converge (GRT-0228 after 45 minutes);
+  with their real obstructions it leaves 7,714 gcells of M6 overflow there,
+  and the flow's parasitic estimate then refuses the congested routes
+  (EST-0005). The top's clock tree leaves its registers about 200 ps apart
+  along the band, so hold is not repaired at the top yet. The next steps are
+  in `runs/first-full-pass.rst`.
 - Flat timing has not run, since it needs the routed top. The scan shift
   simulation (16 chains, 19,206 flip-flops), the four-state simulation (no
   unknown control output) and the read latency (5 cycles, limit 6) pass on
@@ -62,8 +62,10 @@ Open items:
   array (`signoff/pending`).
 - Insertion delay is 202 ps in the lane and 272 ps in the fit engine; the
   common target of the plan is not built yet.
-- The partitions' hold repair puts about 3,200 buffers on scan inputs, which
-  raises their routed utilization to 56.5% and 56.8%.
+- Hold repair after the tree puts 3,242 buffers into the lane, almost all on
+  scan inputs, where stitched neighbours sit on different clock leaves; the
+  routed utilization is 56.5% (lane) and 56.8% (fit engine) against the
+  54% and 52% that sized the outline.
 - Known weak tests: the dropped-line counter's saturation (65,535 lines) and
   the overrun expiry are not reached by any run, and several mutants are
   equivalent at the top's ports (`runs/mutants.rst`).
