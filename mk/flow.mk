@@ -82,7 +82,7 @@ $(1)-place: $(1)-report
 
 # From the tree on, the slow and fast corners are loaded together
 $(1)-cts: $(1)-repair
-	@$(call flow_key,$(2),cts,repair,Clock,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_move_gates.tcl \
+	@$(call flow_key,$(2),cts,repair,Clock,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_move_gates.tcl flow/scripts/cts_trunk.tcl flow/scripts/cts_balance_gates.tcl \
 	  constraints/$(2).func.sdc) \
 	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' do-cts
 

@@ -42,13 +42,19 @@ export FOOTPRINT_TCL = $(LSP_SCRIPTS)/floorplan_top.tcl
 export PDN_TCL = $(LSP_SCRIPTS)/pdn_top.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_FLOORPLAN_TCL = $(LSP_SCRIPTS)/scan_replace.tcl
+# Scan replacement, then the top's own cells into their fence
+export POST_FLOORPLAN_TCL = $(LSP_SCRIPTS)/floorplan_top_fence.tcl
 
 # Placement
-# The top's ring flip-flops join chain 15 ahead of lane 3's ring chain
+# The top's ring flip-flops join chain 15 ahead of lane 3's ring chain. The
+# fence of the top's logic is released once the chains are stitched.
 export LSP_SCAN_CHAINS = clk:12 clk:13 clk:14 ring_clk:15:u_lane3/scan_in[2]
-export POST_GLOBAL_PLACE_TCL = $(LSP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LSP_SCRIPTS)/place_top_unfence.tcl
 export PLACE_DENSITY = 0.60
+# Timing-driven placement buffers join no fence, and global placement left
+# them heaped about the core's middle, 450 um from the east-edge ports that
+# they drive. Placement repair buffers the long nets after the fence is gone.
+export GPL_TIMING_DRIVEN = 0
 # Pixel ports run straight into the lanes, which register them at their own
 # edge; a port buffer would sit in the band and pull every pixel net up there.
 export DONT_BUFFER_PORTS = 1
@@ -59,15 +65,19 @@ export LSP_UNBUFFERED_PORTS = pix*
 # here on, with the partitions' slow and fast views.
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LSP_BUILD)/lsp_lane/views/lsp_lane_slow.lib $(LSP_BUILD)/lsp_fit/views/lsp_fit_slow.lib
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LSP_BUILD)/lsp_lane/views/lsp_lane_fast.lib $(LSP_BUILD)/lsp_fit/views/lsp_fit_fast.lib
-# The tree balances the partitions' clock pins against their insertion delay
-# and puts a delay ahead of the top's register tree. The clock gates, which
-# the builder leaves ahead of that delay, are moved onto the register tree.
-# Hold is not repaired here: the top's tree leaves its registers 200 ps apart
-# along the band, and hold repair ran out of buffers (RSZ-0060) after 2,251 of
-# them, which then crowded the band's routing.
+# The builder clocks the top's own registers only. A trunk of our own then
+# feeds the partitions' clock pins, and a delay chain ahead of the top's tree
+# brings its registers to the partitions' (cts_trunk.tcl). With the stock
+# balancing against the views' insertion delays, the builder hung the clock
+# gates on the partitions' branch and put 15 delay buffers ahead of the
+# registers, about 700 ps of insertion, and hold repair stopped at 2,216
+# buffers (RSZ-0060).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export LSP_PARTITION_TRUNK = 1
 export LSP_MOVE_CLOCK_GATES = 1
-export LSP_POST_CTS_REPAIR = setup
+# Hold repair after the tree takes about 2,900 buffers (2,770 flip-flops),
+# more than the default 20% of the instances
+export LSP_MAX_BUFFER_PERCENT = 40
 export PRE_CTS_TCL = $(LSP_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(LSP_SCRIPTS)/cts_post.tcl
 export LSP_SDC = $(SDC_FILE)
@@ -79,15 +89,6 @@ export SKIP_REPORT_METRICS = 1
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# No repair at global route either, and the route goes on where the band
-# stays congested, so that the layout can be judged
-export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(LSP_SCRIPTS)/grt_pre_top.tcl
-# The band over lanes 2 and 3 overflows at global route (lanes 2 and 3 send
-# their read buses west under the top's own logic), so detailed routing stops
-# after 12 passes and leaves what it cannot mend to the sign-off report
-export DETAILED_ROUTE_END_ITERATION = 12
 # M8 and M9 carry the mesh but have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LSP_SCRIPTS)/final_pre.tcl
 export ADDITIONAL_GDS = $(LSP_BUILD)/lsp_lane/results/6_final.gds $(LSP_BUILD)/lsp_fit/results/6_final.gds

@@ -35,9 +35,9 @@ foreach partition $partitions {
 }
 # Rows only in the band. The channels between the partitions hold routing
 # only, since rows that narrow beside a block get no taps. The band above the
-# fit engine is kept for the lane buses converging on its ports, so the top's
-# own logic settles above lanes 1 and 2. Its top 8 rows stay, because the clock
-# root under the clk pin and its first buffers must sit there.
+# fit engine is kept for the lane buses converging on its ports. Its top 8 rows
+# stay, because the clock root under the clk pin and its first buffers must sit
+# there.
 set halo $::env(MACRO_ROWS_HALO_Y)
 set fit_box [[lindex $fit 0] getBBox]
 cut_rows_in [list [list $x0 $y0 $x1 [expr {$partition_top + $halo}]] \
@@ -57,14 +57,28 @@ foreach lane $lanes {
   }
 }
 
-# North edge: clk in the middle, the time base, trigger and result stream above
-# lane 2. The record unit looks up the stamp FIFOs and gets the stamp back in
-# the same cycle, so both stay together next to these pins.
-set lane2 [[lindex $lanes 2] getBBox]
+# The top's own logic is fenced into the band above lanes 0 and 1. Every lane
+# has its read port at its east end, so the band above lane 2 carries the buses
+# of lanes 2 and 3 (about 360 wires) and the band above lane 1 only lane 0's
+# and the end of lane 1's; the band above lane 0 carries neither. With the
+# logic above lane 2, global routing overflowed there by 7,714 gcells. The
+# cells join the fence after scan replacement (floorplan_top_fence.tcl).
+set fence_x0 $x0
+set fence_x1 [expr {[ord::dbu_to_microns [$fit_box xMin]] - $halo}]
+set fence_y0 [expr {$partition_top + $halo}]
+set region [odb::dbRegion_create $block top_logic]
+odb::dbBox_create $region [ord::microns_to_dbu $fence_x0] [ord::microns_to_dbu $fence_y0] \
+  [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $y1]
+odb::dbGroup_create $region top_logic
+
+# North edge: clk in the middle; the time base, trigger and result stream
+# above lanes 0 and 1, next to the fenced logic. The record unit looks up the
+# stamp FIFOs and gets the stamp back in the same cycle, so both stay together
+# next to these pins.
 set middle [expr {($x0 + $x1) / 2}]
 place_edge_pins clk north M5 [expr {$middle - 0.2}] [expr {$middle + 0.2}]
 place_edge_pins [ports rst_n line_trig timebase* res_ready res_valid res_last res_data*] north M5 \
-  [ord::dbu_to_microns [$lane2 xMin]] [ord::dbu_to_microns [$lane2 xMax]]
+  [expr {$fence_x0 + 2}] [expr {$fence_x1 - 2}]
 
 # East edge, within the band: ring, test controls and scan
 place_edge_pins [ports ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data* \
