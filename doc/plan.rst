@@ -191,13 +191,20 @@ are placed unmirrored (R0), so every lane's pixel pins keep the receivers'
 order.
 
 ASAP7's M7 is vertical and M8 carries the chip's power, so east-west
-top-level wires run in the band or on the horizontal tracks (M2, M4, M6) that
-a partition leaves free. The partitions' abstracts therefore keep their real
-obstructions rather than blocking every layer. The band carries the four
-128-bit read buses, the ring, the scan chains and the clock trunk. The top's
-own logic sits in the band above lane 2, close to the north pins, and the band
-above the fit engine keeps only its top 8 rows, for the clock root, so that
-the lane buses converge on the fit engine's ports without competing with cells.
+top-level wires run in the band or on the M6 tracks that a partition leaves
+free. The partitions' abstracts therefore keep their real obstructions rather
+than blocking every layer, and the top blocks M2 to M5 over each partition
+but for a strip of 1.5 um along its pin edges, because wires that the router
+took through a lane on M4 and M5 ended in shorts with the lane's own wiring.
+The band carries the four
+128-bit read buses, the ring, the scan chains and the clock trunk. Every lane
+has its read port at its east end, so the band above lane 2 carries the buses
+of lanes 2 and 3 (about 360 wires) and the band above lane 0 none. The top's
+own logic is therefore held in the band above lanes 0 and 1 by a fence during
+global placement, with the time base, trigger and result pins above it. The
+band above the fit engine keeps only its top 8 rows, for the clock root, so
+that the lane buses converge on the fit engine's ports without competing with
+cells.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -249,9 +256,15 @@ Clock tree and budgets
 
 The clock pin is at the middle of the north edge. The top's tree is a trunk
 along the band that drops to each partition's clock pin at the middle of its
-north edge. Both partitions build their trees to one target insertion delay,
-and the top delivers the clock to each partition pin that much earlier than to
-its own flip-flops. SRAM clock pins hang on the register tree.
+north edge. The top delivers the clock to each partition pin earlier than to
+its own flip-flops by that partition's insertion delay, as its timing view
+gives it (about 206 ps for a lane and 299 ps for the fit engine at SS). The
+trunk is built after the top's own tree: buffers along the band, a tap above
+each partition pin, extra buffers ahead of the taps of early partitions, and
+a delay chain ahead of the top's own tree until its flip-flops are clocked
+with the partitions'. The top's clock gates get delay buffers of their own
+where their registers would come early. SRAM clock pins hang on the register
+tree.
 
 Every partition port is registered. Each crossing between partitions is
 budgeted as 30% of the period inside the driving partition (282 ps), 40% in

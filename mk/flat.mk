@@ -8,8 +8,8 @@ FLAT_OUT ?= build/flat/run
 FLAT_TIMEOUT ?= 1800
 
 ifeq ($(FLAT_FROM),flow)
-flat_netlist = build/flow/$(1)/results/6_final.v
-flat_spef = build/flow/$(1)/results/6_final.spef
+flat_netlist = build/flow/$(1)/results/$(flow_result_$(1)).v
+flat_spef = build/flow/$(1)/results/$(flow_result_$(1)).spef
 else
 flat_netlist = build/signoff/$(1)/layout/final.v
 flat_spef = build/signoff/$(1)/parasitics/{corner}.spef

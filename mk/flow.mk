@@ -16,6 +16,11 @@ FLOW_STAGE = $(CURDIR)/flow/scripts/stage.sh
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
+# Each level's routed result: the fit engine's is its setup ECO's (mk/eco.mk)
+flow_result_lsp_lane = 6_final
+flow_result_lsp_fit = 7_eco
+flow_result_lsp_top = 6_final
+
 flow_level_lane = lsp_lane
 flow_level_fit = lsp_fit
 flow_level_top = lsp_top
@@ -39,7 +44,7 @@ flow_common_scripts = flow/scripts/floorplan_util.tcl flow/scripts/scan_replace.
 
 # The top's synthesis also hangs on the partitions' views
 flow_inputs_top = $(FLOW_BUILD)/lsp_lane/keys/views.key $(FLOW_BUILD)/lsp_fit/keys/views.key
-flow_final_inputs_top = $(FLOW_BUILD)/lsp_lane/keys/final.key $(FLOW_BUILD)/lsp_fit/keys/final.key
+flow_final_inputs_top = $(FLOW_BUILD)/lsp_lane/keys/final.key $(FLOW_BUILD)/lsp_fit/keys/eco.key
 
 define flow_level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-dplace $(1)-repair $(1)-report $(1)-place
@@ -95,17 +100,36 @@ $(1)-route: $(1)-grt
 	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(1)-final: $(1)-route
-	@$(call flow_key,$(2),final,route,Routing,flow/scripts/final_pre.tcl $(flow_final_inputs_$(1))) \
+$(1)-final: $(1)-$(flow_final_after_$(1))
+	@$(call flow_key,$(2),final,$(flow_final_after_$(1)),Routing,flow/scripts/final_pre.tcl $(flow_final_inputs_$(1))) \
 	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
 
 # Abstract and timing views of the routed partition, one session a corner
-$(1)-views: $(1)-final
-	@$(call flow_key,$(2),views,final,Routing,flow/scripts/write_views.tcl \
+$(1)-views: $(1)-$(flow_views_after_$(1))
+	@$(call flow_key,$(2),views,$(flow_views_after_$(1)),Routing,flow/scripts/write_views.tcl \
 	  flow/scripts/write_views.sh constraints/$(2).func.sdc) \
 	  flow/scripts/write_views.sh $(FLOW_BUILD)/$(2) \
-	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	  $(call flow_orfs,$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  $(if $(flow_views_from_$(1)),LSP_VIEWS_FROM=$(flow_views_from_$(1)))
 endef
+
+# The top's shorts against partition obstructions are routed again before the
+# final stage (route_fix.tcl)
+# The fit engine's views and its place in the top come from its setup ECO
+# (mk/eco.mk)
+flow_views_after_lane = final
+flow_views_after_fit = eco
+flow_views_after_top = final
+flow_views_from_fit = 7_eco
+flow_final_after_lane = route
+flow_final_after_fit = route
+flow_final_after_top = routefix
+
+.PHONY: top-routefix
+top-routefix: top-route
+	@$(call flow_key,lsp_top,routefix,route,Routing,flow/scripts/route_fix.tcl) \
+	  $(call flow_orfs,lsp_top) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix
 
 $(eval $(call flow_level_rules,lane,lsp_lane,block))
 $(eval $(call flow_level_rules,fit,lsp_fit,block))
@@ -131,7 +155,7 @@ flow-check: lane-check fit-check top-check
 # The same on the routed databases
 .PHONY: lane-check-final fit-check-final top-check-final flow-check-final
 lane-check-final fit-check-final top-check-final: %-check-final: %-final
-	$(call flow_orfs,$(flow_level_$*)) DONT_USE_CELLS='$(FLOW_DONT_USE)' run LSP_CHECK_DB=6_final \
+	$(call flow_orfs,$(flow_level_$*)) DONT_USE_CELLS='$(FLOW_DONT_USE)' run LSP_CHECK_DB=$(flow_result_$(flow_level_$*)) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_9_check_floorplan
 flow-check-final: lane-check-final fit-check-final top-check-final
 
@@ -150,12 +174,13 @@ top-synth-ci:
 
 # Layout pictures of the routed levels for runs/pictures (route_picture.py)
 .PHONY: pictures
-pictures: lane-final fit-final top-final
-	@for level in lsp_lane lsp_fit lsp_top; do \
+pictures: lane-final fit-eco top-final
+	@for level in lsp_lane:6_final lsp_fit:7_eco lsp_top:6_final; do \
+	  result=$${level#*:}; level=$${level%:*}; \
 	  size="1600 1400"; \
 	  if [[ $$level == lsp_top ]]; then size="2400 520"; fi; \
 	  set -- $$size; \
-	  LSP_GDS=$(FLOW_BUILD)/$$level/results/6_final.gds LSP_PNG=runs/pictures/$${level}_route.png \
+	  LSP_GDS=$(FLOW_BUILD)/$$level/results/$$result.gds LSP_PNG=runs/pictures/$${level}_route.png \
 	    LSP_PNG_WIDTH=$$1 LSP_PNG_HEIGHT=$$2 klayout -zz -r flow/scripts/route_picture.py || exit 1; \
 	done
 

@@ -45,7 +45,7 @@ esac
 
 top_netlist=${GATE_TOP_NETLIST:-build/flow/lsp_top/results/6_final.v}
 lane_netlist=${GATE_LANE_NETLIST:-build/flow/lsp_lane/results/6_final.v}
-fit_netlist=${GATE_FIT_NETLIST:-build/flow/lsp_fit/results/6_final.v}
+fit_netlist=${GATE_FIT_NETLIST:-build/flow/lsp_fit/results/7_eco.v}
 
 # Tools and inputs
 command -v yosys > /dev/null || give_up "yosys not found"

@@ -3,8 +3,19 @@ design = "designs/lsp_fit.json"
 
 [files]
 synth = "build/flow/lsp_fit/results/1_2_yosys.v"
-odb = "build/flow/lsp_fit/results/6_final.odb"
-gds = "build/flow/lsp_fit/results/6_final.gds"
+odb = "build/flow/lsp_fit/results/7_eco.odb"
+gds = "build/flow/lsp_fit/results/7_eco.gds"
+
+# The setup ECO (mk/eco.mk) delays the clock of the array's pair-sum
+# registers that miss setup by buffers on their own clock pins, and puts hold
+# buffers ahead of their inputs; nothing else may change. On this routed
+# result it delays registers of cc_pair and cs_pair. Every entry must match a
+# change, so a rebuild that delays other registers needs this list again.
+[frozen]
+start = "build/flow/lsp_fit/results/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["eco_*", "u_array.cc_pair*", "u_array.cs_pair*"]
+reason = "useful-skew and hold buffers of the setup ECO on the pair-sum registers"
 
 # Partition port budgets (doc/plan.rst, Clock tree and budgets): 30% of the
 # period inside each partition and 40% in the top, and 30/40/30 of the ring

@@ -40,7 +40,7 @@ lib = { slow = "build/flow/lsp_lane/views/lsp_lane_slow.lib", typical = "build/f
 [[macro]]
 name = "lsp_fit"
 lef = "build/flow/lsp_fit/views/lsp_fit.lef"
-gds = "build/flow/lsp_fit/results/6_final.gds"
+gds = "build/flow/lsp_fit/results/7_eco.gds"
 lib = { slow = "build/flow/lsp_fit/views/lsp_fit_slow.lib", typical = "build/flow/lsp_fit/views/lsp_fit_typical.lib", fast = "build/flow/lsp_fit/views/lsp_fit_fast.lib" }
 
 # Scan flip-flops are swapped in after the floorplan and stitched after global

@@ -89,6 +89,12 @@ export SKIP_REPORT_METRICS = 1
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Top wires cross the partitions on M6 and M7 only
+export PRE_GLOBAL_ROUTE_TCL = $(LSP_SCRIPTS)/grt_pre_top.tcl
+# The router reached its last violations by the 7th pass; later passes only
+# repeat them, and what is left goes to route_fix.tcl or fails there
+export DETAILED_ROUTE_END_ITERATION = 24
 # M8 and M9 carry the mesh but have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LSP_SCRIPTS)/final_pre.tcl
-export ADDITIONAL_GDS = $(LSP_BUILD)/lsp_lane/results/6_final.gds $(LSP_BUILD)/lsp_fit/results/6_final.gds
+# The fit engine goes in as its setup ECO left it
+export ADDITIONAL_GDS = $(LSP_BUILD)/lsp_lane/results/6_final.gds $(LSP_BUILD)/lsp_fit/results/7_eco.gds

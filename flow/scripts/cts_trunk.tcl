@@ -5,8 +5,10 @@
 # the band feeds each partition pin from the clk port: a root under the pin,
 # chains west and east, and a tap above every partition pin. Taps of the
 # partitions whose registers come early get extra buffers until all five
-# agree within a buffer, taking each pin's arrival plus the insertion delay
-# of its slow view. Then a delay chain goes in front of the top's own tree,
+# agree within 20 ps, taking each pin's arrival plus the insertion delay of
+# its slow view. An extra buffer adds about 25 ps, so with a tolerance under
+# half of that, each one overshot and made the others early in turn, and 42
+# buffers went in where 17 were needed. Then a delay chain goes in front of the top's own tree,
 # until the top's registers are clocked with the partitions' registers.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -126,7 +128,7 @@ for {set round 0} {$round < 20} {incr round} {
   }
   set added 0
   foreach partition [dict keys $::lsp_insertion] {
-    if {[partition_arrival $partition] > $latest - 12} continue
+    if {[partition_arrival $partition] > $latest - 20} continue
     set tap [$block findInst trunk_tap_$partition]
     set input [[$tap findITerm A] getNet]
     lassign [$tap getLocation] x y

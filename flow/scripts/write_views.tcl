@@ -1,9 +1,14 @@
 # Views of the routed partition for the top: Liberty at this session's corner
 # and, at the slow corner, the abstract LEF. The constraints are read without
 # the input drivers, which the timing model would otherwise count into every
-# arc, the clock's too.
-set sdc [open $::env(RESULTS_DIR)/6_final.sdc]
-set views_sdc [open $::env(RESULTS_DIR)/6_final_views.sdc w]
+# arc, the clock's too. LSP_VIEWS_FROM names the routed result (6_final by
+# default, 7_eco after an ECO).
+set from 6_final
+if {[info exists ::env(LSP_VIEWS_FROM)]} {
+  set from $::env(LSP_VIEWS_FROM)
+}
+set sdc [open $::env(RESULTS_DIR)/$from.sdc]
+set views_sdc [open $::env(RESULTS_DIR)/${from}_views.sdc w]
 foreach line [split [read $sdc] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $views_sdc $line
@@ -13,9 +18,9 @@ close $sdc
 close $views_sdc
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final_views.sdc
+load_design $from.odb ${from}_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/$from.spef
 
 set name $::env(DESIGN_NAME)
 set views $::env(LSP_VIEWS_DIR)

@@ -106,6 +106,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout and Python 3.
 | `make lane-place`, `fit-place`, `top-place` | synthesis, floorplan, scan, placement and placement repair of a level, with reports in `build/flow/LEVEL/reports/` |
 | `make lane-check`, `fit-check`, `top-check` | holds a placed level to the floorplan and scan targets |
 | `make lane-final`, `fit-final`, `top-final` | the level through the clock tree, routing, fill and GDS (`build/flow/LEVEL/results/6_final.*`); the partitions' abstracts and Liberty views by `lane-views`, `fit-views` |
+| `make fit-eco` | the setup ECO on the routed fit engine (useful skew on the pair-sum registers), into `build/flow/lsp_fit/results/7_eco.*`, which the fit engine's views, sign-off and the top use |
 | `make flow-check-final` | the floorplan, scan and SLVT check on the routed levels |
 | `make scan-sim` | scan shift simulation through every chain of the assembled netlists |
 | `make xcheck-sim` | four-state netlist simulation (Icarus): no control output unknown after reset |
