@@ -31,7 +31,7 @@ set ring [at_mean_arrival ring_clk]
 # Every port 2 ns in and out
 set core_inputs [get_ports {
   pix0_* pix1_* pix2_* pix3_*
-  timebase[*] line_trig res_ready rst_n
+  timebase[*] line_trig res_ready
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
 }]
@@ -46,13 +46,23 @@ set core_outputs [get_ports {
 set_output_delay {*}$core -max 2000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-set ring_inputs [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[15]}]
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid scan_in[15]}]
 set_input_delay {*}$ring -max 2000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[15]}]
 set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Resets
+# Both reset ports pass two-flop synchronizers, so they are asynchronous in
+# this mode as in func: a bound of one period each and no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # Ring root crossings
 # The functional handshakes between clk and ring_clk keep their bound of one core

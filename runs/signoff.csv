@@ -1,18 +1,18 @@
 name,figure,value
 lsp_fit,bench_line_cycles,512
-lsp_fit,cell_area_um2,7300.64
+lsp_fit,cell_area_um2,7301.37
 lsp_fit,core_area_um2,17915.3
 lsp_fit,die_area_um2,18502
 lsp_fit,excepted_endpoints,2476
 lsp_fit,exceptions,12
-lsp_fit,hold_slack_ns,0.009111
+lsp_fit,hold_slack_ns,0.006696
 lsp_fit,max_delays_ns,0.941
 lsp_fit,period_ns,0.941
-lsp_fit,power_mw,29.8311
-lsp_fit,setup_slack_ns,-0.019067
+lsp_fit,power_mw,29.8446
+lsp_fit,setup_slack_ns,0.008108
 lsp_fit,synth_cells,47874
 lsp_fit,timed_endpoints,21486
-lsp_fit,wire_length_um,256645
+lsp_fit,wire_length_um,256669
 lsp_lane,bench_line_cycles,512
 lsp_lane,cell_area_um2,2932.11
 lsp_lane,core_area_um2,15266.7

@@ -95,14 +95,35 @@ by up to 100 ps from pass to pass.
 Routing
 -------
 
-Global routing with repair: no overflow, setup +12.4 ps and hold +10.0 ps
-after 370 more hold buffers. Detailed routing took 55 min on 8 threads and
-went from 5,365 violations after the first pass to 4 after the seventh, where
-it stayed to the 64th. The 4 were shorts of two bits of lane 0's read bus
-(``rd_data[124]``, ``rd_data[126]``) with lane 1's obstructions on M4 and M5 at
-x 233.6, y 110 um. ``route_fix.tcl`` now routes the nets named in such shorts
-again, with a routing obstruction of 2 um around each short, between the
-route and final stages.
+The first route of this pass left the top's wires free to cross the
+partitions on every layer that their abstracts leave open. Global routing had
+no overflow, and detailed routing took 55 min on 8 threads, from 5,365
+violations after the first pass to 4 after the seventh, where it stayed to the
+64th. The 4 were shorts of two bits of lane 0's read bus (``rd_data[124]``,
+``rd_data[126]``) with lane 1's own wiring on M4 and M5 at x 233.6, y 110 um.
+Routing them again on the routed database (``route_fix.tcl``) stopped after
+9 min with DRT-1231 on a pin that the fix had not touched.
+
+The top now blocks M2 to M5 over every partition but for a strip of 1.5 um
+along its pin edges (``grt_pre_top.tcl``), so its wires cross the partitions
+on M6 and M7 only, and the routing ends after 24 passes at most.
+``route_fix.tcl`` stays between the route and the final stage for any short
+against a partition that is left. The top was then built again from
+synthesis on the fit engine's views after its ECO.
+
+.. list-table:: Routing of the final top
+   :header-rows: 1
+
+   * - step
+     - result
+   * - global route (3 min 36 s)
+     - no overflow; after repair setup +12.1 ps, hold +10.0 ps, 354 hold buffers
+   * - detailed route (44 min 39 s, 8 threads)
+     - 6,197, 801, 422, 5, 2, 2 and 0 violations after passes 1 to 7
+   * - route fix
+     - no short against a partition
+
+The routed picture is ``runs/pictures/lsp_top_route.png``.
 
 Fit engine setup ECO
 --------------------
@@ -117,7 +138,7 @@ touched nets again on the routed database. It writes ``results/7_eco.*``
 beside ``6_final.*``, and the fit engine's views, its sign-off and its place in
 the top's GDS come from it.
 
-.. list-table:: Fit engine, ``signoff run`` before and after the ECO
+.. list-table:: Fit engine, ``signoff run`` before the ECO (c054832) and after it (b5492af)
    :header-rows: 1
 
    * - figure
@@ -141,3 +162,70 @@ off. Its hold step aims at the lower of the old worst hold and the margin, so
 two scan inputs of the delayed registers ended at +6.7 and +9.4 ps after
 routing. Aiming the hold step at the 18 ps margin would likely keep the old
 +9.1 ps; it has not been run.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/lsp_top.toml`` at b5492af, on the routed top with the
+signed-off lane and fit engine::
+
+   FAIL  electrical   slew/func/SS: 61 pins over; worst u_lane3/lane_id[1] 0.9187 ns (at most 0.32)
+                      port_buffers: 200 ports meet logic with no buffer or pad between: pix0_data[0], ...
+   FAIL  slack        hold/func/TT: -0.004438 ns (at least 0), line_trig to u_stamps/trig_q$_SDFF_PN0_/D
+                      hold/shift/SS: -0.048321 ns (at least 0), rst_n to u_reset/u_core_reset_sync/rst_sync_meta$_DFF_P_/D
+   FAIL  crossings    qualified/u_ring_root.acc_addr: u_ring_root.acc_wdata: matches no crossing ...
+   FAIL  equiv        macros: 1 of 1074 macro inputs differ from the synthesised netlist: u_lane3/scan_in[2]
+   FAIL  clocks       slew/func/TT: 115.07 ps (at most 60), u_ring_root/ring_out_data[8]$_SDFF_PP0_/CLK; 87 of 2770 pins over
+   FAIL  rtl          registers: 4 of 2784 registers' next states are undecided ...
+   FAIL  ir           drop/VDD: 2.2374 % (at most 1.5), 15.7 mV at u_lane2 (514.467, 59.757)
+   PASS  lvs, routing, gatesim, bench, coverage, mutants, corners, macros, power, sdc, exceptions, constrained
+
+The shift SDC then got the same reset exceptions as the functional one (both
+reset ports pass two-flop synchronizers), and the ring root's crossing entry
+lost ``acc_wdata``, which the top's ring root does not have. A run of only
+``slack``, ``sdc``, ``exceptions``, ``constrained`` and ``crossings`` after
+that (``build/signoff/top-sdc``) passed all but the hold on ``line_trig``
+(-4.4 ps at TT and FF, in both modes). The rest is in ``signoff/pending``.
+
+Own checks on the routed top (b5492af):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-sim``
+     - 16 chains, 19,206 flip-flops, none failing (274 s)
+   * - ``make xcheck-sim``
+     - no unknown control output or partition control
+   * - ``make read-latency``
+     - 5 cycles for lanes 0 to 3 (limit 6)
+   * - ``make flow-check-final``
+     - pass; SLVT lane 0.4%, fit engine 2.8%, top 0.7%
+   * - ``make flat-timing``
+     - fails on hold at input ports: line_trig -21.7 ps, timebase[6] -13.5 ps,
+       pix0_data[30] -11.4 ps at FF, and rst_n -68.1 ps in shift at SS (run
+       with the shift SDC before its reset exceptions). Setup +8.1 ps at SS
+       and hold at least +9.0 ps at FF on every internal path.
+
+Flat clock latency at SS, mean over each group's registers with the routed
+parasitics (``build/flat/run/func_SS/latency.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - mean (ps)
+     - offset from the top's (ps)
+   * - top
+     - 458.3
+     -
+   * - lanes 0 to 3
+     - 446.9, 439.3, 429.1, 433.6
+     - -11.4, -19.0, -29.2, -24.7
+   * - fit engine
+     - 420.5
+     - -37.8
+
+The partitions come 11 to 38 ps early against the placement estimate of the
+trunk, which balanced them within 16 ps of the top's registers.

@@ -66,7 +66,7 @@ if {$design ne "lsp_top"} {
   puts [format "FIGURE utilization_pct %.2f" $utilization]
   # The outline is sized on the placed level. The tree, hold buffers and
   # routing repair add cells after that, so the routed figure is only reported.
-  if {$placed eq "6_final"} {
+  if {$placed in {6_final 7_eco}} {
     puts "note: utilization of the routed level is not judged against the target"
   } elseif {abs($utilization - $::env(LSP_TARGET_UTIL)) > 2} {
     fail [format "utilization %.1f%% is off the target %s%%" $utilization $::env(LSP_TARGET_UTIL)]

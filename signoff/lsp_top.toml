@@ -66,7 +66,7 @@ reason = "request and acknowledge of the ring root's four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_root.acc_addr", "u_ring_root.acc_op", "u_ring_root.acc_space", "u_ring_root.acc_wdata"]
+from = ["u_ring_root.acc_addr", "u_ring_root.acc_op", "u_ring_root.acc_space"]
 reason = "access held in the ring domain from request to acknowledge; the core takes it only after the synchronized request"
 
 [[crossing]]

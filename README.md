@@ -9,7 +9,7 @@ through per-spot tables. The top stamps each line with the time base and
 sends one 128-bit record per spot per line. Configuration arrives on a
 register ring on its own 50 MHz clock.
 
-![Routed lane](runs/pictures/lsp_lane_route.png)
+![Routed top](runs/pictures/lsp_top_route.png)
 
 The design has three levels: `lsp_lane` (hardened once, placed four times),
 `lsp_fit` and `lsp_top`. The specification is in `doc/plan.rst` (levels,
@@ -18,54 +18,60 @@ registers, arithmetic). The review table is `doc/design_review.rst`.
 
 ## Status
 
-`lsp_lane` is signed off: `signoff run` gives SIGNOFF PASS on its routed
-layout (commit c260911, figures in `runs/signoff.csv`). `lsp_fit` is routed
-and passes every check but setup at SS, which misses by 19.1 ps on 3 of
-10,618 endpoints (commit c054832). `lsp_top` is not routed yet: global
-routing leaves 7,714 gcells of M6 overflow over lane 2, and its clock tree
-leaves its own registers about 200 ps apart along the band. RTL freeze is
-declared as of commit bd697c7 and the outline is fixed (`doc/plan.rst`, RTL
-freeze). `runs/first-full-pass.rst` is the record of this pass, and
-`signoff/pending` lists every miss.
+`lsp_lane` and `lsp_fit` are signed off: `signoff run` gives SIGNOFF PASS on
+both routed layouts (lane at commit 34328cb on its layout of c260911, fit
+engine at b5492af after its setup ECO; figures in `runs/signoff.csv`).
+`lsp_top` is routed to GDS with no router violation, and LVS and routing pass, but its sign-off
+fails on the items in `signoff/pending` (run at b5492af): slew on two tie
+nets and at the ends of one read bus, unbuffered pixel ports, one hold miss
+of 4.4 ps, the ring clock's slew, a rewired scan input of lane 3 and the
+static drop. The own checks pass on the routed top, but flat timing misses
+hold at three input ports. RTL freeze is declared as of commit bd697c7 and
+the outline is fixed (`doc/plan.rst`, RTL freeze). `runs/first-full-pass.rst`
+and `runs/top-layout.rst` are the records of the two passes.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run`, lane, c260911 |
-| core clock, fit engine | same | setup -19.1 ps (SS, 3 endpoints), hold +9.1 ps (FF) | `signoff run`, fit, c054832 |
-| core clock, top and flat | same | not measured: the top is not routed | |
-| throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload`, c054832 |
-| bench | every run passes, RTL and netlists | 12 of 12 runs; the routed lane and fit netlists pass from four start states | `signoff run`, lane and fit |
+| core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run`, lane, 34328cb |
+| core clock, fit engine | same | setup +8.1 ps (SS), hold +6.7 ps (FF), after the setup ECO | `signoff run`, fit, b5492af |
+| core clock, top | same | setup met; hold -4.4 ps at TT and FF on one endpoint (line_trig) | `signoff run`, top, b5492af |
+| flat timing | same, all five partition instances | setup +8.1 ps (SS); hold +9.0 ps (FF) inside and between partitions; input ports line_trig, timebase[6], pix0_data[30] miss hold by up to 21.7 ps (FF) | `make flat-timing`, b5492af |
+| throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload` |
+| bench | every run passes, RTL and netlists | 12 of 12 runs; routed netlists of every level pass from four start states | `signoff run`, every level |
 | coverage | 90% lines and branches | lane 99.3% / 98.1%, fit 98.1% / 97.3%, top 98.5% / 97.6% | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | lane 27 and 19, fit 29 and 18, top 28 and 19 (default draw) | `signoff run` |
-| cells | lane 18,000, fit 27,000, top 8,500 (estimates) | logic cells of the final netlists: lane 16,663, fit 44,246 (at `PIXELS_PER_CYCLE` = 4); top about 8,800 placed | `signoff run` |
-| SLVT share | at most 25% | lane 0.4%, fit 2.8% (routed) | `scripts/check_floorplan.tcl` on `6_final` |
-| line-buffer read latency | at most 6 cycles, farthest lane | 5 cycles for every lane (routed partitions with the placed top) | `make read-latency` |
+| cells | lane 18,000, fit 27,000, top 8,500 (estimates) | logic cells of the final netlists: lane 16,663, fit 44,246 (at `PIXELS_PER_CYCLE` = 4); top 13,299 placed with its tree and hold buffers | `signoff run`, `make flow-check-final` |
+| SLVT share | at most 25% | lane 0.4%, fit 2.8%, top 0.7% (routed) | `make flow-check-final` |
+| line-buffer read latency | at most 6 cycles, farthest lane | 5 cycles for every lane, routed top | `make read-latency` |
+| scan | every chain shifts | 16 chains, 19,206 flip-flops, none failing, routed top | `make scan-sim` |
+| four-state reset | no control output unknown | none unknown, routed top | `make xcheck-sim` |
 | outline | 5:1 strip at 54% and 52%, channels at most 12 um | 722.736 x 144.18 um (5.01:1), channels 11.988 um; 54.0% and 52.0% placed, 56.5% and 56.8% routed | `doc/plan.rst`, `signoff run` |
-| static IR drop | 2% per rail (0.5% per partition, 1.5% top) | lane 0.22%, fit 0.17%; top not measured | `signoff run` |
-| DRC, LVS | clean | lane and fit clean | `signoff run` |
+| static IR drop | 2% per rail (0.5% per partition, 1.5% top) | lane 0.22%, fit 0.17%; top 2.24% (VDD) at lane 2 | `signoff run` |
+| DRC, LVS | clean | lane and fit clean; top LVS clean, DRC below | `signoff run` |
 
 Open items:
-- The top. Lanes 2 and 3 send their read buses west through the band over
-  lane 2, under the top's own logic. With the partitions' abstracts blocking
-  every layer, global routing did not converge (GRT-0228 after 45 minutes);
-  with their real obstructions it leaves 7,714 gcells of M6 overflow there,
-  and the flow's parasitic estimate then refuses the congested routes
-  (EST-0005). The top's clock tree leaves its registers about 200 ps apart
-  along the band, so hold is not repaired at the top yet. The next steps are
-  in `runs/first-full-pass.rst`.
-- Flat timing has not run, since it needs the routed top. The scan shift
-  simulation (16 chains, 19,206 flip-flops), the four-state simulation (no
-  unknown control output) and the read latency (5 cycles, limit 6) pass on
-  the routed partitions with the placed top (`runs/own-checks.rst`), but not
-  yet on a routed top.
-- The fit engine misses setup at SS by 19.1 ps on a ripple carry in the
-  array (`signoff/pending`).
-- Insertion delay is 202 ps in the lane and 272 ps in the fit engine; the
-  common target of the plan is not built yet.
-- Hold repair after the tree puts 3,242 buffers into the lane, almost all on
-  scan inputs, where stitched neighbours sit on different clock leaves; the
-  routed utilization is 56.5% (lane) and 56.8% (fit engine) against the
-  54% and 52% that sized the outline.
+- The top's sign-off misses (`signoff/pending`, `runs/top-layout.rst`). The
+  lane_id ties of lanes 2 and 3 sit with the fenced logic 400 um from their
+  pins, and the top repairs slew at global route but not after detailed
+  routing, where the ends of lane 2's bus went up to 106 ps over the limit.
+  The pixel ports need buffers, which needs rows along the south edge under
+  the lanes. Chain 15 should pass the top's ring flip-flops after the
+  partitions, not before lane 3. The ring clock's tree and the top's grid
+  (2.24% drop against 1.5%) are not yet sized.
+- Flat timing misses hold at three input ports (line_trig, timebase[6],
+  pix0_data[30], up to 21.7 ps at FF); every path inside and between the
+  partitions meets.
+- The partitions' insertion delays differ (views: 206 ps in a lane, 306 ps in
+  the fit engine at SS). The top's trunk feeds each pin early by its own
+  delay instead of one common target, which costs about 500 ps of insertion
+  at the top.
+- The fit engine's setup closes by useful skew on seven pair-sum registers
+  (`make fit-eco`), and its hold fell from +9.1 to +6.7 ps, under the 10 ps
+  the plan leaves for flat timing.
+- Hold repair after the tree puts 3,242 buffers into the lane and 2,818 into
+  the top, mostly on scan inputs, where stitched neighbours sit on different
+  clock leaves; the routed utilization is 56.5% (lane) and 56.8% (fit
+  engine) against the 54% and 52% that sized the outline.
 - Known weak tests: the dropped-line counter's saturation (65,535 lines) and
   the overrun expiry are not reached by any run, and several mutants are
   equivalent at the top's ports (`runs/mutants.rst`).
