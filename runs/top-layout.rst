@@ -178,7 +178,11 @@ signed-off lane and fit engine::
    FAIL  clocks       slew/func/TT: 115.07 ps (at most 60), u_ring_root/ring_out_data[8]$_SDFF_PP0_/CLK; 87 of 2770 pins over
    FAIL  rtl          registers: 4 of 2784 registers' next states are undecided ...
    FAIL  ir           drop/VDD: 2.2374 % (at most 1.5), 15.7 mV at u_lane2 (514.467, 59.757)
-   PASS  lvs, routing, gatesim, bench, coverage, mutants, corners, macros, power, sdc, exceptions, constrained
+   FAIL  drc          rule/M6.AUX.3: 4 of 'M6 may not bend' at (503.53, 23.34) in lsp_top, (503.63, 23.34) in lsp_top, (109.33, 66.25) in lsp_top and 1 more
+   PASS  lvs, routing, levels, gatesim, bench, coverage, mutants, corners, macros, power, sdc, exceptions, constrained
+
+Setup passed with +22.2 ps at SS. The run took 36 min on 8 cores, DRC alone
+most of it (219 windows).
 
 The shift SDC then got the same reset exceptions as the functional one (both
 reset ports pass two-flop synchronizers), and the ring root's crossing entry

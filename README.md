@@ -24,8 +24,8 @@ engine at b5492af after its setup ECO; figures in `runs/signoff.csv`).
 `lsp_top` is routed to GDS with no router violation, and LVS and routing pass, but its sign-off
 fails on the items in `signoff/pending` (run at b5492af): slew on two tie
 nets and at the ends of one read bus, unbuffered pixel ports, one hold miss
-of 4.4 ps, the ring clock's slew, a rewired scan input of lane 3 and the
-static drop. The own checks pass on the routed top, but flat timing misses
+of 4.4 ps, the ring clock's slew, a rewired scan input of lane 3, the static
+drop and four DRC markers of M6 jogs. Setup passes with +22.2 ps at SS. The own checks pass on the routed top, but flat timing misses
 hold at three input ports. RTL freeze is declared as of commit bd697c7 and
 the outline is fixed (`doc/plan.rst`, RTL freeze). `runs/first-full-pass.rst`
 and `runs/top-layout.rst` are the records of the two passes.
@@ -34,20 +34,20 @@ and `runs/top-layout.rst` are the records of the two passes.
 |---|---|---|---|
 | core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run`, lane, 34328cb |
 | core clock, fit engine | same | setup +8.1 ps (SS), hold +6.7 ps (FF), after the setup ECO | `signoff run`, fit, b5492af |
-| core clock, top | same | setup met; hold -4.4 ps at TT and FF on one endpoint (line_trig) | `signoff run`, top, b5492af |
+| core clock, top | same | setup +22.2 ps (SS); hold -4.4 ps at TT and FF on one endpoint (line_trig) | `signoff run`, top, b5492af |
 | flat timing | same, all five partition instances | setup +8.1 ps (SS); hold +9.0 ps (FF) inside and between partitions; input ports line_trig, timebase[6], pix0_data[30] miss hold by up to 21.7 ps (FF) | `make flat-timing`, b5492af |
 | throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload` |
 | bench | every run passes, RTL and netlists | 12 of 12 runs; routed netlists of every level pass from four start states | `signoff run`, every level |
 | coverage | 90% lines and branches | lane 99.3% / 98.1%, fit 98.1% / 97.3%, top 98.5% / 97.6% | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | lane 27 and 19, fit 29 and 18, top 28 and 19 (default draw) | `signoff run` |
-| cells | lane 18,000, fit 27,000, top 8,500 (estimates) | logic cells of the final netlists: lane 16,663, fit 44,246 (at `PIXELS_PER_CYCLE` = 4); top 13,299 placed with its tree and hold buffers | `signoff run`, `make flow-check-final` |
+| cells | lane 18,000, fit 27,000, top 8,500 (estimates) | logic cells of the final netlists: lane 16,663, fit 44,246 (at `PIXELS_PER_CYCLE` = 4), top 7,388 (13,299 placed with its tree and hold buffers) | `signoff run`, `make flow-check-final` |
 | SLVT share | at most 25% | lane 0.4%, fit 2.8%, top 0.7% (routed) | `make flow-check-final` |
 | line-buffer read latency | at most 6 cycles, farthest lane | 5 cycles for every lane, routed top | `make read-latency` |
 | scan | every chain shifts | 16 chains, 19,206 flip-flops, none failing, routed top | `make scan-sim` |
 | four-state reset | no control output unknown | none unknown, routed top | `make xcheck-sim` |
 | outline | 5:1 strip at 54% and 52%, channels at most 12 um | 722.736 x 144.18 um (5.01:1), channels 11.988 um; 54.0% and 52.0% placed, 56.5% and 56.8% routed | `doc/plan.rst`, `signoff run` |
 | static IR drop | 2% per rail (0.5% per partition, 1.5% top) | lane 0.22%, fit 0.17%; top 2.24% (VDD) at lane 2 | `signoff run` |
-| DRC, LVS | clean | lane and fit clean; top LVS clean, DRC below | `signoff run` |
+| DRC, LVS | clean | lane and fit clean; top LVS clean, DRC 4 markers of M6.AUX.3 (M6 jogs over lanes 0 and 2) | `signoff run` |
 
 Open items:
 - The top's sign-off misses (`signoff/pending`, `runs/top-layout.rst`). The
@@ -57,7 +57,8 @@ Open items:
   The pixel ports need buffers, which needs rows along the south edge under
   the lanes. Chain 15 should pass the top's ring flip-flops after the
   partitions, not before lane 3. The ring clock's tree and the top's grid
-  (2.24% drop against 1.5%) are not yet sized.
+  (2.24% drop against 1.5%) are not yet sized, and four M6 jogs over lanes 0
+  and 2 break M6.AUX.3.
 - Flat timing misses hold at three input ports (line_trig, timebase[6],
   pix0_data[30], up to 21.7 ps at FF); every path inside and between the
   partitions meets.
