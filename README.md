@@ -21,12 +21,13 @@ registers, arithmetic). The review table is `doc/design_review.rst`.
 `lsp_lane` and `lsp_fit` are signed off: `signoff run` gives SIGNOFF PASS on
 both routed layouts (lane at commit 34328cb on its layout of c260911, fit
 engine at b5492af after its setup ECO; figures in `runs/signoff.csv`).
-`lsp_top` is routed to GDS with no router violation, and LVS and routing pass, but its sign-off
-fails on the items in `signoff/pending` (run at b5492af): slew on two tie
-nets and at the ends of one read bus, unbuffered pixel ports, one hold miss
-of 4.4 ps, the ring clock's slew, a rewired scan input of lane 3, the static
-drop and four DRC markers of M6 jogs. Setup passes with +22.2 ps at SS. The own checks pass on the routed top, but flat timing misses
-hold at three input ports. RTL freeze is declared as of commit bd697c7 and
+`lsp_top` is routed to GDS with no router violation, and LVS, routing and
+levels pass, with setup +22.2 ps at SS. Its sign-off still fails on the items
+in `signoff/pending` (run at b5492af): slew on two tie nets and at the ends
+of one read bus, unbuffered pixel ports, one hold miss of 4.4 ps, the ring
+clock's slew, a rewired scan input of lane 3, the static drop and four DRC
+markers of M6 jogs. The own checks pass on the routed top, but flat timing
+misses hold at three input ports. RTL freeze is declared as of commit bd697c7 and
 the outline is fixed (`doc/plan.rst`, RTL freeze). `runs/first-full-pass.rst`
 and `runs/top-layout.rst` are the records of the two passes.
 
@@ -35,7 +36,7 @@ and `runs/top-layout.rst` are the records of the two passes.
 | core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run`, lane, 34328cb |
 | core clock, fit engine | same | setup +8.1 ps (SS), hold +6.7 ps (FF), after the setup ECO | `signoff run`, fit, b5492af |
 | core clock, top | same | setup +22.2 ps (SS); hold -4.4 ps at TT and FF on one endpoint (line_trig) | `signoff run`, top, b5492af |
-| flat timing | same, all five partition instances | setup +8.1 ps (SS); hold +9.0 ps (FF) inside and between partitions; input ports line_trig, timebase[6], pix0_data[30] miss hold by up to 21.7 ps (FF) | `make flat-timing`, b5492af |
+| flat timing | same, all five partition instances | setup +8.1 ps (SS) and hold at least +9.0 ps (FF) on every internal path; input ports line_trig, timebase[6], pix0_data[30] miss hold by up to 21.7 ps (FF) | `make flat-timing`, b5492af |
 | throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload` |
 | bench | every run passes, RTL and netlists | 12 of 12 runs; routed netlists of every level pass from four start states | `signoff run`, every level |
 | coverage | 90% lines and branches | lane 99.3% / 98.1%, fit 98.1% / 97.3%, top 98.5% / 97.6% | `signoff run` |
