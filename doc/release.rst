@@ -138,8 +138,10 @@ These changes came after the release and are not part of it:
 - The top routes resistance-aware, with the worst 1% of nets first, and
   lanes 0 and 1 are clocked 46.9 ps after the other partitions; with both,
   its global route meets setup with no overflow.
-- The top's ECO routes a round again when the router finds no access point
-  on a pin (DRT-1231).
+- The top's ECO runs each round's repair and routing in OpenROAD sessions of
+  their own, reroutes only the nets of changed cells, stops when the router
+  leaves a violation, and routes a round again in a new session when the
+  router finds no access point on a pin (DRT-1231).
 
 The run with these changes has not reached the top's sign-off
 (``runs/signoff-run.rst``).

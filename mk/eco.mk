@@ -36,27 +36,30 @@ fit-eco-run:
 fit-check-final: fit-eco
 
 # Repair ECO on the routed top: slew, capacitance and hold with the routed
-# parasitics, then the touched nets alone are routed again (results/7_eco.*)
+# parasitics, then the touched nets alone are routed again (results/7_eco.*).
+# Each round's repair and routing run in OpenROAD sessions of their own
+# (flow/scripts/eco_top.sh), so that routing can start again in a new session
+# after DRT-1231.
 LSP_ECO_SLEW_MARGIN ?= 10
 LSP_ECO_CAP_MARGIN ?= 10
 LSP_ECO_ROUNDS ?= 3
 LSP_ECO_MAX_SLEW ?= 320
 LSP_ECO_CLOCK_REACH ?= 40
+eco_top_scripts = flow/scripts/eco_top.sh flow/scripts/eco_top_common.tcl flow/scripts/eco_top_repair.tcl \
+  flow/scripts/eco_top_route.tcl flow/scripts/grt_pre_top.tcl
 
 .PHONY: top-eco top-eco-run
 top-eco: top-final
-	@$(call flow_key,lsp_top,eco,final,Routing,flow/scripts/eco_top.tcl flow/scripts/grt_pre_top.tcl \
-	  constraints/lsp_top.func.sdc) \
+	@$(call flow_key,lsp_top,eco,final,Routing,$(eco_top_scripts) constraints/lsp_top.func.sdc) \
 	  $(MAKE) --no-print-directory top-eco-run \
 	  LSP_ECO_SLEW_MARGIN=$(LSP_ECO_SLEW_MARGIN) LSP_ECO_CAP_MARGIN=$(LSP_ECO_CAP_MARGIN) LSP_ECO_ROUNDS=$(LSP_ECO_ROUNDS) \
 	  LSP_ECO_MAX_SLEW=$(LSP_ECO_MAX_SLEW) LSP_ECO_CLOCK_REACH=$(LSP_ECO_CLOCK_REACH)
 
 top-eco-run:
-	$(call flow_orfs,lsp_top) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' \
-	  LSP_ECO_IN=6_final LSP_ECO_OUT=7_eco LSP_ECO_SLEW_MARGIN=$(LSP_ECO_SLEW_MARGIN) \
-	  LSP_ECO_CAP_MARGIN=$(LSP_ECO_CAP_MARGIN) LSP_ECO_ROUNDS=$(LSP_ECO_ROUNDS) \
-	  LSP_ECO_MAX_SLEW=$(LSP_ECO_MAX_SLEW) LSP_ECO_CLOCK_REACH=$(LSP_ECO_CLOCK_REACH) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=7_eco
+	bash flow/scripts/eco_top.sh $(FLOW_BUILD)/lsp_top/results $(FLOW_BUILD)/lsp_top/logs $(LSP_ECO_ROUNDS) \
+	  $(call flow_orfs,lsp_top) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' \
+	  LSP_ECO_SLEW_MARGIN=$(LSP_ECO_SLEW_MARGIN) LSP_ECO_CAP_MARGIN=$(LSP_ECO_CAP_MARGIN) \
+	  LSP_ECO_MAX_SLEW=$(LSP_ECO_MAX_SLEW) LSP_ECO_CLOCK_REACH=$(LSP_ECO_CLOCK_REACH)
 	cp $(FLOW_BUILD)/lsp_top/results/6_final.sdc $(FLOW_BUILD)/lsp_top/results/7_eco.sdc
 	$(call eco_gds,lsp_top,7_eco)
 
