@@ -139,9 +139,9 @@ These changes came after the release and are not part of it:
   lanes 0 and 1 are clocked 46.9 ps after the other partitions; with both,
   its global route meets setup with no overflow.
 - The top's ECO runs each round's repair and routing in OpenROAD sessions of
-  their own, reroutes only the nets of changed cells, stops when the router
-  leaves a violation, and routes a round again in a new session when the
-  router finds no access point on a pin (DRT-1231).
+  their own, routes every net again from its global route guides, and stops
+  when the router leaves a violation; routing only the changed cells' nets
+  stopped on pins without an access point (DRT-1231).
 
 The run with these changes has not reached the top's sign-off
 (``runs/signoff-run.rst``).

@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
 # Repair ECO on the routed top, in rounds: each round's repair step
-# (eco_top_repair.tcl) and route step (eco_top_route.tcl) run in sessions of
-# their own, and a route step that stops on a pin without an access point
-# (DRT-1231) is started again in a new session with that pin named, at most
-# three times a round. A round repeats on the previous one's extraction
+# (eco_top_repair.tcl) and route step (eco_top_route.tcl) run in OpenROAD
+# sessions of their own. A round repeats on the previous one's extraction
 # while something is left to repair. The last round's result becomes
 # results/7_eco.{odb,def,v,spef}, and logs/7_eco.log collects every step's log.
 # usage: eco_top.sh RESULTS_DIR LOG_DIR ROUNDS ORFS_COMMAND...
@@ -36,23 +34,15 @@ for ((round = 1; round <= rounds; round++)); do
     echo "eco_top.sh: round $round's repair step wrote no database" >&2
     exit 1
   fi
-  for ((try = 0; ; try++)); do
-    stem=7_eco_r${round}_route_$try
-    status=0
-    "$@" run RUN_SCRIPT="$scripts/eco_top_route.tcl" RUN_LOG_NAME_STEM=$stem \
-      LSP_ECO_ROUND=$round > "$logs/$stem.out" 2>&1 || status=$?
-    cat "$logs/$stem.log" >> "$log" 2>/dev/null || cat "$logs/$stem.out" >> "$log"
-    if ((status == 0)); then
-      break
-    fi
-    pin=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$logs/$stem.log" 2>/dev/null | tail -1 | cut -d' ' -f3 || true)
-    if [[ -z $pin || $try -ge 3 ]]; then
-      echo "eco_top.sh: round $round's route step failed ($logs/$stem.log)" >&2
-      exit 1
-    fi
-    echo "$pin" >> "$results/7_eco_r${round}_retry_pins.txt"
-    echo "eco_top.sh: round $round, try $try stopped on $pin without an access point; routing again" | tee -a "$log"
-  done
+  stem=7_eco_r${round}_route
+  status=0
+  "$@" run RUN_SCRIPT="$scripts/eco_top_route.tcl" RUN_LOG_NAME_STEM=$stem \
+    LSP_ECO_ROUND=$round > "$logs/$stem.out" 2>&1 || status=$?
+  cat "$logs/$stem.log" >> "$log" 2>/dev/null || cat "$logs/$stem.out" >> "$log"
+  if ((status)); then
+    echo "eco_top.sh: round $round's route step failed ($logs/$stem.log)" >&2
+    exit 1
+  fi
   for ext in odb def v spef; do
     if [[ ! -s $results/7_eco_r$round.$ext ]]; then
       echo "eco_top.sh: round $round wrote no 7_eco_r$round.$ext" >&2

@@ -148,13 +148,8 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Reroute every net on a changed cell. The nets of the cells beside them
-# keep their wires: ripping those up too (2,502 of 3,245 nets in the views
-# run's first round) made each round a near-full detailed route of 40
-# minutes or more; the release run's first round, so routed, read hold at
-# -12.3 ps once extracted, after +10.0 estimated. Where the router then
-# finds no access point on a pin (DRT-1231), the route step takes the wires
-# around that pin (eco_top_route.tcl).
+# The nets on a changed cell are routed globally again; the route step then
+# routes every net from its guides (eco_top_route.tcl).
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

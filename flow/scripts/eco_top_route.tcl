@@ -2,20 +2,22 @@
 # 7_eco_rN_placed.odb, fill, and the round's result 7_eco_rN.{odb,def,v,spef}
 # with its extracted timing.
 #
-# The router can stop on a pin for which it finds no access point
-# (DRT-1231): a routing worker takes the pin in, since its shape reaches into
-# the worker's box, while every access point of the pin lies outside that
-# box. SDFHx1's SE and SI pins are M2 bars across the cell, and the views
-# run stopped so on u_stamps/delay_stamp[15]$_DFF_P_/SI and, without the
-# neighbours' rip-up, on u_stamps/g_spot[1].u_fifo/g_slot[3].stamp[62]$_DFF_P_/SE,
-# both in the second pass of the first round, on cells that the round had
-# not changed. A second detailed_route in the same session after that stop
-# routes from the first one's broken state: it ended with 544 violations
-# (M1 and M2 spacing at u_stamps' slot clocks) that 20 further passes did
-# not change. So eco_top.sh starts this step again in a new session, with
-# the pins named in 7_eco_rN_retry_pins.txt: every cell within 2 um of such
-# a pin loses its signal wires, they are routed globally again, and then
-# the round is routed.
+# Every net is routed again from its global route guides, as in the flow's
+# detailed routing, since the router kept stopping when it routed only the
+# nets of the changed cells around the wires of the others: it then finds no
+# access point on a pin (DRT-1231) that a routing worker takes in because the
+# pin's shape reaches into the worker's box while the pin's access points lie
+# outside it. SDFHx1's SE and SI pins are M2 bars across the cell. The views
+# run stopped so four times in the second pass of a first round, on cells in
+# u_stamps that the round had not changed: on delay_stamp[15]$_DFF_P_/SI
+# (with the neighbours' nets rerouted too, and again after the wires within
+# 2 um of it were taken off and the round was routed again in a new session)
+# and on g_spot[1].u_fifo/g_slot[3].stamp[62]$_DFF_P_/SE (with the changed
+# cells' nets alone). A second detailed_route in the same session after such
+# a stop routed from the stopped router's state and ended with 544
+# violations that 20 further passes did not change. The flow's full
+# detailed routing of the same top never stopped so, and the whole route
+# takes about as long as the incremental one did (48 and 40 minutes).
 
 set eco_db 7_eco_r$::env(LSP_ECO_ROUND)_placed
 source [file dirname [info script]]/eco_top_common.tcl
@@ -24,45 +26,16 @@ foreach ext {odb def v spef} {
   file delete -force $out.$ext
 }
 
-set pins_file $::env(RESULTS_DIR)/7_eco_r${round}_retry_pins.txt
-if {[file exists $pins_file]} {
-  set channel [open $pins_file]
-  set pins [split [string trim [read $channel]] \n]
-  close $channel
-  set reach [ord::microns_to_dbu 2.0]
-  set nets {}
-  foreach pin $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {"\\" ""} [file dirname $pin]]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 998 "DRT-1231 names $pin, whose cell is not in the database"
-    }
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-      if {[[$other getMaster] isBlock]} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && $net ni $nets} {
-          lappend nets $net
-        }
-      }
-    }
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental {*}$::lsp_res_aware
-  utl::warn FLW 999 "No access point on [join $pins {, }] in an earlier try: [llength $nets] nets within 2 um of those cells routed again."
 }
+utl::info FLW 987 "Round $round: the wires of $rerouted nets taken off; every net is routed from its guides."
 
 set drc $::env(REPORTS_DIR)/7_eco_r${round}_drc.rpt
 file delete -force $drc
