@@ -8,13 +8,14 @@
 # access point on a pin (DRT-1231) that a routing worker takes in because the
 # pin's shape reaches into the worker's box while the pin's access points lie
 # outside it. SDFHx1's SE and SI pins are M2 bars across the cell. The views
-# run stopped so four times in the second pass of a first round, on cells in
-# u_stamps that the round had not changed: on delay_stamp[15]$_DFF_P_/SI
-# (with the neighbours' nets rerouted too, and again after the wires within
-# 2 um of it were taken off and the round was routed again in a new session)
-# and on g_spot[1].u_fifo/g_slot[3].stamp[62]$_DFF_P_/SE (with the changed
-# cells' nets alone). A second detailed_route in the same session after such
-# a stop routed from the stopped router's state and ended with 544
+# run stopped so five times, always in the second pass of a first round and
+# on cells in u_stamps that the round had not changed: twice on
+# delay_stamp[15]$_DFF_P_/SI with the neighbours' nets rerouted too, once on
+# g_spot[1].u_fifo/g_slot[3].stamp[62]$_DFF_P_/SE with the changed cells'
+# nets alone, and in new sessions once on each of the two again, the second
+# time after the wires within 2 um of the first pin had been taken off. A
+# second detailed_route in the same session after such a stop routed from
+# the stopped router's state and ended with 544
 # violations that 20 further passes did not change. The flow's full
 # detailed routing of the same top never stopped so, and the whole route
 # takes about as long as the incremental one did (48 and 40 minutes).
