@@ -19,3 +19,17 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 986 "$count routing obstructions over the partitions"
+
+# Slew margin of the top's global route; the repair ECO, which sources this
+# file too (LSP_ECO_ROUND), keeps its own. With none, the routed top of the
+# views run missed the slew limit on 38 pins, by up to 85 ps at the ends of
+# lane 2's read bus at the fit engine, and the ECO's repair of them on
+# estimated wires left 10 pins and -77.9 ps of setup after its first round.
+# With global route's repair aiming 30% under the limit, 22 pins missed it
+# once routed, none of them on the read data (lane 2's offer bus by up to
+# 31 ps, scan_out[8] by 115 ps), and setup rose from +30.8 to +46.7 ps. (A
+# hold margin of 25 ps there, against the flow's 10, found 3,353 endpoints
+# to buffer, so hold stays with the ECO.)
+if {![info exists ::env(LSP_ECO_ROUND)]} {
+  set ::env(SLEW_MARGIN) 30
+}
