@@ -38,3 +38,8 @@ views-run-top-route,38da717,lsp_top,routed (6_final; ECO's own extraction),30.8,
 views-run-flat-pre-eco,38da717,all,flat timing (flow netlist and parasitics of 6_final),8.1,0.0,-7.0,,,,,func SS setup +8.1 (release -42.6); shift SS +156.5; hold -7.0 at FF before the ECO's hold repair; 2 nets without parasitics in the flow's files
 views-run-top-eco,38da717,lsp_top,repair ECO round 1,,,,,,,,stopped: DRT-1231 on u_stamps/delay_stamp[15]$_DFF_P_/SI after 391 new or resized cells and 3245 nets to reroute
 views-run-top-eco-retry,022fdac,lsp_top,repair ECO round 1 again,,,,,,,,DRT-1231 on the same pin again; retry routed the round again after taking 159 nets' wires; stopped in its second routing pass
+eco-trial-a,(working tree),lsp_top,repair ECO rounds 1-2 (changed cells' nets alone; retry in the same session),-77.9,,-2.0,,544,,,round 1 DRT-1231 on u_stamps/g_spot[1].u_fifo/g_slot[3].stamp[62]$_DFF_P_/SE; retry left 544 router violations in every later pass; round 1 extracted 10 slew misses; stopped in round 3
+eco-trial-b,984f816,lsp_top,repair ECO round 1 (tries in sessions of their own),,,,,,,,try 0 DRT-1231 on stamp[62]/SE (as trial A); try 1 with the 123 nets within 2 um rerouted DRT-1231 on u_stamps/delay_stamp[15]$_DFF_P_/SI; stopped in try 2
+eco-trial-c-r1,7451828,lsp_top,repair ECO round 1 extracted (every net routed from its guides),-65.7,,-2.3,,0,,,391 new or resized cells; router 7435 after pass 0 and 0 at its end in 53 min; scan_out[0] behind a port buffer at 396 ps of slew; 6 slew misses; round 2 not finished
+eco-trial-d-grt,80e6040,lsp_top,global route after repair (SLEW_MARGIN 30),12.2,0.0,10.0,0,,,,352 buffers on 196 nets (112 on 68 before); 15 hold buffers; views run's tree
+eco-trial-d-route,80e6040,lsp_top,routed (6_final; ECO's own extraction),46.7,,-13.0,0,0,,,22 slew pins before the ECO (38 before); lane 2 offer bus 5-31 ps and scan_out[8] 115 ps over; none on the read data

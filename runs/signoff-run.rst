@@ -136,3 +136,6 @@ Should the retry not get past it, the next step is to read the cells that
 the round placed beside ``u_stamps/delay_stamp[15]$_DFF_P_`` and, if one
 covers the pin's access, to keep new cells off it (padding or a move) before
 routing.
+
+That run was stopped later in its retry. What followed, up to the ECO that
+routes every net again in each round, is in ``runs/eco-routing.rst``.

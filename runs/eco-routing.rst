@@ -1,0 +1,152 @@
+The top's repair ECO: routing
+=============================
+
+The views run's top (``runs/signoff-run.rst``) routed clean, and its repair
+ECO then stopped in detailed routing. This record follows the ECO's routing
+from that stop to the scheme that ``make top-eco`` uses now. Every trial
+starts from the views run's routed top (``6_final``, the same database each
+time, with the partitions as built in that run) unless it says otherwise, on
+8 threads, as ``make top-eco``. The trials ran side by side with one
+another and with other runs, so their times are longer than a run alone.
+
+Before the ECO, by the ECO's own extraction: setup +30.8 ps at WC, hold
+-10.7 ps at BC, 38 pins over the slew limit (``7_eco.log``).
+
+The stops
+---------
+
+Every first try of a round's detailed routing that kept the wires of the
+nets it did not reroute stopped in the router's second pass with DRT-1231,
+a pin without an access point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets rerouted in round 1
+     - router's count after passes 0 and 1
+     - stopped on
+   * - views run (neighbours' nets too, commit 38da717)
+     - 3,245
+     - 8,158 / 721
+     - ``u_stamps/delay_stamp[15]$_DFF_P_/SI``
+   * - the same again (022fdac)
+     - 3,245
+     - 8,158 / 721
+     - the same pin
+   * - A: changed cells' nets alone, retry in the same session
+     - 743
+     - 4,065 / 544
+     - ``u_stamps/g_spot[1].u_fifo/g_slot[3].stamp[62]$_DFF_P_/SE``
+   * - B: as A, each try in a session of its own (984f816), try 0
+     - 743
+     - 4,065 / 544
+     - the same pin as A
+   * - B, try 1: the signal wires of the 123 nets within 2 um of that pin's
+       cell taken off as well
+     - 866
+     - 4,247 / 550
+     - ``u_stamps/delay_stamp[15]$_DFF_P_/SI``
+
+Both pins are SDFHx1 scan inputs (SE, SI) in ``u_stamps``, on cells that the
+round had not changed; on SDFHx1 both are M2 bars across the cell. The
+router raises DRT-1231 when a routing worker takes in a pin whose shape
+reaches into the worker's box while none of the pin's access points lies
+inside it, so whether it stops depends on where an iteration's worker grid
+falls. The flow's own detailed routing of the same top, every net from its
+guides, never stopped so (release run, views run, trial D below).
+
+A second ``detailed_route`` in the same session after such a stop (trial A)
+routed from the stopped router's state: the retry went 8,209, 1,355, 1,078,
+574 and then 544 violations in every one of its further 20 passes. The
+script of that time did not read the router's count, so the round went on
+with them: round 1 extracted gave setup -77.9 ps at WC, hold -2.0 ps at BC
+and 10 slew misses; round 2 (140 cells, 279 nets) ended with the same 544;
+the trial was stopped in round 3. Its router report held 332 Metal Spacing,
+127 Lef58CutSpacingTable, 38 Short, 35 Lef58EolKeepOut, 9
+Lef58SpacingEndOfLine and 3 Cut Short markers, at the clock nets of the slot
+gates in ``u_stamps`` (``clknet_0_u_stamps/g_spot[*].u_fifo/g_slot[*].slot_clk``).
+
+The scheme now
+--------------
+
+``flow/scripts/eco_top.sh`` runs each round as two OpenROAD sessions:
+``eco_top_repair.tcl`` repairs on the previous round's extraction, legalizes
+the changed cells and routes their nets globally again, and
+``eco_top_route.tcl`` takes the wires off every net and routes them all from
+their guides, writes the round's result and extracts it. A route step whose
+router report holds any violation stops the ECO (``FLW-0988``); that count
+read 544 from trial A's report and 0 from the flow's clean
+``5_route_drc.rpt``.
+
+Trial C: the scheme on the views run's top
+------------------------------------------
+
+``make top-eco`` at commit 7451828 (3a8879a changes only a comment) on the
+views run's build, started at 04:26 UTC:
+
+::
+
+  Before the ECO: setup 30.8 ps at WC, hold -10.7 ps at BC, 38 slew and 0 capacitance violations
+  Round 1, after repair_timing, new nets estimated: setup 30.8 ps at WC, hold 10.0 ps at BC, 0 slew and 0 capacitance violations
+  Round 1: 391 new or resized cells, 743 nets to reroute.
+  Round 1: the wires of 14298 nets taken off; every net is routed from its guides.
+  Round 1, extracted: setup -65.7 ps at WC, hold -2.3 ps at BC, 6 slew and 0 capacitance violations
+
+The router's count went 7,435 after its first pass and 0 at its end, with no
+stop; its detailed routing took 53 minutes beside trial D and other runs.
+
+The round's extraction then missed:
+
+- setup by 65.7 ps at ``scan_out[0]``: the round had put a BUFx4
+  (``eco_port_05135``) beside the port, since the port's slew was 336 ps,
+  and the long wire that had ended at the port then ended at that buffer's
+  input, at 396 ps of slew and 230.8 ps of the buffer's delay. repair_design
+  had judged the new net with no wire at all (EST-0027: new nets have no
+  parasitics, and the kit's Liberty files define no wire load), so it saw no
+  slew to mend there. ``eco_port_35138`` (365 ps) is the same case, and the
+  other four misses are at the fit engine's ``lb2_`` pins (4 to 11 ps);
+- hold by 2.3 ps at ``u_record/drop_pending$_SDFFE_PN0P_/SI``, a scan hop
+  from ``u_record/g_entry[1].word[8]`` through three hold buffers, whose two
+  flip-flops hang on different clock gates; estimated +10.0 ps before the
+  round's routing. The same endpoint missed by 2.0 ps after trial A's first
+  round.
+
+Round 2 (repair on round 1's extraction, then the whole route again) was in
+its detailed routing when the record was written, so this trial has not yet
+given an ECO result, and the top's sign-off has not run on one.
+
+Trial D: global route 30% under the slew limit
+----------------------------------------------
+
+The top's global route repaired slew with no margin, and the routed top
+missed the limit on 38 pins, by up to 85 ps at the fit engine's ``lb2_``
+pins at the end of lane 2's read bus. With ``SLEW_MARGIN`` = 30 in the
+top's global route alone (``grt_pre_top.tcl``, commit 80e6040), run on a
+copy of the views run's build from the top's tree onwards:
+
+- Global route: repair_design put 352 buffers on 196 nets (112 on 68
+  before); setup +12.2 ps after repair, 15 hold buffers (16 before), no
+  overflow.
+- Detailed routing: 0 violations after its passes, 0 shorts against the
+  partitions (``5_4_route_fix.log``); 55 minutes beside the other trials.
+- Before the ECO: setup +46.7 ps at WC, hold -13.0 ps at BC, 22 slew misses
+  (38 before): lane 2's offer bus at the fit engine (``lb2_offer_start``,
+  ``lb2_offer_pairs``, ``lb2_offer_pos``, 5 to 31 ps over), ``scan_out[8]``
+  (115 ps over), ``scan_out[3]`` (60), ``scan_out[1]`` and ``scan_out[2]``,
+  and ``u_record/result_flags[0]`` and ``[2]`` (18 and 3). None is on the read
+  data any more.
+- A hold margin of 25 ps at global route (against 10) was tried first and
+  stopped at once: it found 3,353 endpoints to buffer.
+
+The ECO (the scheme above, commit 3a8879a) then started on this top with
+363 new or resized cells and 685 nets in its first round; its first round
+was still routing when the record was written.
+
+Neither trial has yet given an ECO result to the top's sign-off, the own
+checks or flat timing. Each round of the scheme costs a whole detailed route
+(about 50 minutes on 8 threads), so what decides the time of a full
+``make signoff`` is how many rounds the ECO needs. Two causes of the second
+round are known from trial C: repair_design judges a new net with no wire,
+and the port buffers that the first round adds at long output wires move
+the wire's slew to the buffer's input.

@@ -46,13 +46,28 @@ below, and the table names the run of each.
   top's sign-off, the own checks and flat timing did not run. `make signoff`
   ended with `make signoff failed: lsp_top own after`.
 
+The ECO's routing was then reworked on that run's routed top
+(`runs/eco-routing.rst`): routing only the changed cells' nets among the
+others' wires stopped with DRT-1231 in every first try (five stops, on
+SDFHx1 scan pins in `u_stamps`), and a second try in the same session
+routed from the stopped router's state and left 544 violations unmended. The
+ECO now runs each round's repair and routing in sessions of their own and
+routes every net again from its guides (commit 7451828); its first round
+on that top routed with 0 violations and no stop, and its extraction
+missed setup by 65.7 ps at `scan_out[0]` and hold by 2.3 ps, which its
+second round is to repair. That second round, and with it the top's sign-off on
+an ECO result, has not finished. The top's global route now repairs slew
+30% under the limit (commit 80e6040); on the same tree the routed top then
+missed the slew limit on 22 pins instead of 38 and had +46.7 ps of setup
+before its ECO.
+
 The top's SIGNOFF PASS of the release run rests on the old views, which are
 now known to be optimistic, so the top is not signed off, and neither is the
 block as a whole. Flat timing of the views run's routed top before its ECO
 (the flow's netlist and parasitics) meets setup at +8.1 ps at SS in func, and
-misses hold by 7.0 ps at FF, which the ECO's hold repair is for. The ECO now
-routes a round again after DRT-1231 (commit 022fdac); no run with it has
-finished yet.
+misses hold by 7.0 ps at FF, which the ECO's hold repair is for. No ECO
+result of the views run's top has reached the top's sign-off, the own
+checks or flat timing yet.
 
 RTL freeze is declared as of commit bd697c7 and the outline is frozen
 (`doc/plan.rst`, RTL freeze).
@@ -61,7 +76,7 @@ RTL freeze is declared as of commit bd697c7 and the outline is frozen
 |---|---|---|---|
 | core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run`, lane, views run |
 | core clock, fit engine | same | setup +8.1 ps (SS), hold +6.7 ps (FF), after the setup ECO | `signoff run`, fit, views run |
-| core clock, top | same | not signed off: routed with 0 violations, then +30.8 ps (SS) and -10.7 ps (FF) by the ECO's own extraction before its repair, which stopped (DRT-1231); the release run's +7.3 / +9.0 ps rest on the old views | ECO log, views run |
+| core clock, top | same | not signed off: routed with 0 violations, then +30.8 ps (SS) and -10.7 ps (FF) by the ECO's own extraction before its repair; after the ECO's first round -65.7 ps (SS) and -2.3 ps (FF), second round not finished; the release run's +7.3 / +9.0 ps rest on the old views | ECO logs, views run's top (`runs/eco-routing.rst`, trial C) |
 | flat timing | same, all five partition instances | before the top's ECO: setup +8.1 ps (SS, func), shift +156.5 ps; hold -7.0 ps (FF); release run: setup -42.6 ps on `scan_in[1]` | `make flat-timing FLAT_FROM=flow`, views run (not the sign-off inputs) |
 | throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload` |
 | bench | every run passes, RTL and netlists | 12 of 12 runs; routed netlists of every level pass from four start states | `signoff run`, every level, release run (lane and fit engine again in the views run) |
@@ -77,13 +92,17 @@ RTL freeze is declared as of commit bd697c7 and the outline is frozen
 | DRC, LVS | clean | every level clean (the kit's deck finds no marker beyond the stock block's) | `signoff run`, release run (lane and fit engine again) |
 
 Open items:
-- The top's repair ECO stopped with DRT-1231 in the views run. With the
-  retry (commit 022fdac) it stopped on the same pin again, the retry routed
-  the round again after taking 159 nets' wires, and that run was stopped in
-  its second routing pass, so whether it gets past
-  the pin is not known. The top's sign-off, the own checks and flat timing
-  are to be run on the ECO's result (`runs/signoff-run.rst`). Until then `signoff/pending` keeps the flat
-  timing row.
+- The top's repair ECO with the whole route in each round (commit 7451828)
+  has routed one round clean; a full ECO result, the top's sign-off, the own
+  checks and flat timing on it, and then one `make signoff` on an emptied
+  `build/` with all of them, are still to run (`runs/eco-routing.rst`).
+  Until then `signoff/pending` keeps the flat timing row.
+- Each ECO round takes about 50 minutes (the whole detailed route), and its
+  first round leaves misses for a second: new nets are judged with no wire
+  (EST-0027), so a port buffer at the end of a long wire hid a 396 ps slew at
+  its input, and hold at one scan hop lost 12 ps from estimate to extraction.
+  With two or three rounds, `make signoff` from an emptied `build/` takes
+  about six hours.
 - The partitions' views take their values from the partitions' own paths,
   because OpenSTA's `write_timing_model` gave figures 7 to 27 ps optimistic
   at every input; its cause was not found (`runs/views.rst`). The top's
@@ -92,11 +111,10 @@ Open items:
 - Lanes 0 and 1 are clocked 46.9 ps after the other partitions, because their
   scan inputs cross the strip within the nominal 200 ps func budget of a scan
   port; their scan outputs then have that much less.
-- Lane 2's read bus met the slew limit only after the repair ECO in the
-  release run; the views run's top has not reached that stage.
-- The ECO routes again the signal nets of every cell beside a changed one
-  (3,245 nets in the views run's first round), and a round takes 20 minutes
-  or more.
+- Lane 2's read data meets the slew limit at global route since commit
+  80e6040, but its offer bus (`lb2_offer_start`, `lb2_offer_pairs`,
+  `lb2_offer_pos`) still misses it by 5 to 31 ps once routed, and
+  `scan_out[8]` by 115 ps; the ECO repairs them.
 - The partitions' insertion delays differ (views: about 206 ps in a lane,
   299 ps in the fit engine at SS). The top's trunk feeds each pin early by its
   own delay instead of one common target, which costs about 500 ps of
