@@ -139,14 +139,31 @@ copy of the views run's build from the top's tree onwards:
 - A hold margin of 25 ps at global route (against 10) was tried first and
   stopped at once: it found 3,353 endpoints to buffer.
 
-The ECO (the scheme above, commit 3a8879a) then started on this top with
-363 new or resized cells and 685 nets in its first round; its first round
-was still routing when the record was written.
+The ECO (the scheme above, commit 3a8879a) on this top:
+
+::
+
+  Before the ECO: setup 46.7 ps at WC, hold -13.0 ps at BC, 22 slew and 0 capacitance violations
+  Round 1, after repair_timing, new nets estimated: setup 28.6 ps at WC, hold 10.0 ps at BC, 0 slew and 0 capacitance violations
+  Round 1: 363 new or resized cells, 685 nets to reroute.
+  Round 1: the wires of 14565 nets taken off; every net is routed from its guides.
+  Round 1, extracted: setup -2.9 ps at WC, hold -1.4 ps at BC, 2 slew and 0 capacitance violations
+
+The router ended with 0 violations and no stop (55 minutes beside trial C).
+The setup miss is again at a port buffer that the round added,
+``eco_port_45377`` on ``scan_out[1]`` (358 ps of slew at its input); the
+hold miss is at the same scan hop as in trials A and C
+(``u_record/drop_pending$_SDFFE_PN0P_/SI``), and the other slew miss at
+``u_fit/lb2_rd_data[11]`` (4 ps). Round 2 was in its detailed routing when
+the record was written.
 
 Neither trial has yet given an ECO result to the top's sign-off, the own
 checks or flat timing. Each round of the scheme costs a whole detailed route
 (about 50 minutes on 8 threads), so what decides the time of a full
 ``make signoff`` is how many rounds the ECO needs. Two causes of the second
-round are known from trial C: repair_design judges a new net with no wire,
-and the port buffers that the first round adds at long output wires move
-the wire's slew to the buffer's input.
+round are known from trials C and D: repair_design judges a new net with no
+wire, so the port buffers that the first round adds at long output wires
+move the wire's slew to the buffer's input unseen (the setup miss of both
+first rounds), and the hold repair's estimate at the scan hop into
+``u_record/drop_pending`` came out 11 to 12 ps high in each of trials A, C
+and D.

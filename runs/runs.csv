@@ -43,3 +43,4 @@ eco-trial-b,984f816,lsp_top,repair ECO round 1 (tries in sessions of their own),
 eco-trial-c-r1,7451828,lsp_top,repair ECO round 1 extracted (every net routed from its guides),-65.7,,-2.3,,0,,,391 new or resized cells; router 7435 after pass 0 and 0 at its end in 53 min; scan_out[0] behind a port buffer at 396 ps of slew; 6 slew misses; round 2 not finished
 eco-trial-d-grt,80e6040,lsp_top,global route after repair (SLEW_MARGIN 30),12.2,0.0,10.0,0,,,,352 buffers on 196 nets (112 on 68 before); 15 hold buffers; views run's tree
 eco-trial-d-route,80e6040,lsp_top,routed (6_final; ECO's own extraction),46.7,,-13.0,0,0,,,22 slew pins before the ECO (38 before); lane 2 offer bus 5-31 ps and scan_out[8] 115 ps over; none on the read data
+eco-trial-d-r1,3a8879a,lsp_top,repair ECO round 1 extracted (every net routed from its guides),-2.9,,-1.4,,0,,,trial D top (SLEW_MARGIN 30 at global route); 363 new or resized cells; scan_out[1] behind a port buffer at 358 ps of slew; 2 slew misses; round 2 not finished

@@ -59,7 +59,8 @@ second round is to repair. That second round, and with it the top's sign-off on
 an ECO result, has not finished. The top's global route now repairs slew
 30% under the limit (commit 80e6040); on the same tree the routed top then
 missed the slew limit on 22 pins instead of 38 and had +46.7 ps of setup
-before its ECO.
+before its ECO, and the ECO's first round left -2.9 ps of setup and -1.4 ps
+of hold (trial D).
 
 The top's SIGNOFF PASS of the release run rests on the old views, which are
 now known to be optimistic, so the top is not signed off, and neither is the
@@ -99,8 +100,10 @@ Open items:
   Until then `signoff/pending` keeps the flat timing row.
 - Each ECO round takes about 50 minutes (the whole detailed route), and its
   first round leaves misses for a second: new nets are judged with no wire
-  (EST-0027), so a port buffer at the end of a long wire hid a 396 ps slew at
-  its input, and hold at one scan hop lost 12 ps from estimate to extraction.
+  (EST-0027), so a port buffer that the first round puts at the end of a long
+  wire hid a 358 to 396 ps slew at its input in both trials, and hold at one
+  scan hop (into `u_record/drop_pending`) lost 11 to 12 ps from estimate to
+  extraction in each of three trials.
   With two or three rounds, `make signoff` from an emptied `build/` takes
   about six hours.
 - The partitions' views take their values from the partitions' own paths,
