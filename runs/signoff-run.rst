@@ -139,3 +139,15 @@ routing.
 
 That run was stopped later in its retry. What followed, up to the ECO that
 routes every net again in each round, is in ``runs/eco-routing.rst``.
+
+Release bars on the partitions
+------------------------------
+
+``signoff run --release`` on the views run's partition databases, each with
+its own ``--out``, at commit 984f816 (no partition input changed since
+38da717):
+
+::
+
+  SIGNOFF PASS lsp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lsp_fit: 30 passed; not applicable: antenna, rebuilt, levels, faults
