@@ -179,7 +179,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout and Python 3.
 | `make handoff` | the views for chip integration into `build/handoff/` (`doc/integration.rst`, Hand-off views) |
 | `make pin-plan` | the pin plan in `doc/integration.rst` from the routed top |
 | `make block-picture` | the block picture `runs/pictures/lsp_top_block.png` from the routed databases |
-| `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; about 4 h 45 min |
+| `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; 4 h 45 min in the release run, about six hours now that each round of the top's ECO routes the whole top (no full run with it yet) |
 | `make view-tables-test` | `flow/scripts/view_tables.py`, which joins the views' tables, on small models: one good join and ten bad inputs that must stop it |
 | `make view-slew` | setup slack of one partition input (`VIEW_PORT`) at 0 to 300 ps of slew at its pin, the partition alone at SS |
 | `make pictures` | layout pictures of the routed levels into `runs/pictures/` |
