@@ -112,9 +112,11 @@ The round's extraction then missed:
   round's routing. The same endpoint missed by 2.0 ps after trial A's first
   round.
 
-Round 2 (repair on round 1's extraction, then the whole route again) was in
-its detailed routing when the record was written, so this trial has not yet
-given an ECO result, and the top's sign-off has not run on one.
+Round 2 (118 new or resized cells on round 1's extraction: 23 slew buffers,
+one cell to a faster Vt, 94 hold buffers; estimated setup +10.2 ps and hold
++10.0 ps; then the whole route again) was stopped at 06:06 UTC in its
+router's third pass (8,296 and 838 violations after the first two), so this
+trial has not given an ECO result, and the top's sign-off has not run on one.
 
 Trial D: global route 30% under the slew limit
 ----------------------------------------------
@@ -154,8 +156,8 @@ The setup miss is again at a port buffer that the round added,
 ``eco_port_45377`` on ``scan_out[1]`` (358 ps of slew at its input); the
 hold miss is at the same scan hop as in trials A and C
 (``u_record/drop_pending$_SDFFE_PN0P_/SI``), and the other slew miss at
-``u_fit/lb2_rd_data[11]`` (4 ps). Round 2 was in its detailed routing when
-the record was written.
+``u_fit/lb2_rd_data[11]`` (4 ps). Round 2 was stopped at 06:06 UTC in its
+router's second pass.
 
 Neither trial has yet given an ECO result to the top's sign-off, the own
 checks or flat timing. Each round of the scheme costs a whole detailed route
