@@ -102,6 +102,36 @@ if {$round == 1} {
   utl::info FLW 995 "$ported output ports and $reached clock pins got buffers of their own."
 }
 
+# Nets that the repair makes or changes are estimated as placed from here
+# on, and every other net keeps its extracted parasitics. With the
+# extraction as the only source, the repair had no parasitics for its new
+# nets (EST-0027: the kit's libraries have no wire load), and a net that it
+# split kept its whole extracted wire: in both first rounds on the views
+# run's top, a port buffer's input came out at 358 and 396 ps of slew once
+# routed, and a scan hop lost 11 to 12 ps of hold from the repair's figure
+# to the extraction's. The nets on this round's own buffers are estimated
+# here; the resizer estimates those of its own edits as it makes them.
+# (estimate_parasitics -placement ahead of the extraction instead stopped
+# the round's first insert_buffer with EST-0104, inconsistent parasitics
+# state.)
+est::set_parasitics_src placement
+set estimated 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      set sta_net [get_nets -quiet [$net getName]]
+      if {$sta_net eq ""} {
+        utl::error FLW 997 "Round $round: no timing net for [$net getName] on [$inst getName]"
+      }
+      est::estimate_parasitic_net $sta_net
+      incr estimated
+    }
+  }
+}
+utl::info FLW 996 "Round $round: $estimated nets on the round's own buffers estimated as placed."
+
 # Slew and capacitance, then hold at the fast corner and setup at the slow
 # one. New nets are estimated as placed, which reads a routed net in the
 # band up to 60% short, so repair_design may not use the weakest buffers:
