@@ -36,11 +36,17 @@ fit-eco-run:
 fit-check-final: fit-eco
 
 # Repair ECO on the routed top: slew, capacitance and hold with the routed
-# parasitics, then the touched nets alone are routed again (results/7_eco.*).
-# Each round's repair and routing run in OpenROAD sessions of their own
-# (flow/scripts/eco_top.sh), so that routing can start again in a new session
-# after DRT-1231.
-LSP_ECO_SLEW_MARGIN ?= 10
+# parasitics, the touched nets routed globally again, then every net routed
+# again from its guides (results/7_eco.*). Each round's repair and routing
+# run in OpenROAD sessions of their own (flow/scripts/eco_top.sh).
+# Slew is repaired 30% under the limit: every net is routed again in a round,
+# and in the first round on the views run's top with global route 30% under
+# the limit (trial E, runs/eco-routing.rst) nets that the round had not
+# touched came out with up to 1.36 times their slew (median 1.00, 99th
+# percentile 1.11, over 1,475 pins above 150 ps); the one pin left over the
+# limit went from 262.9 to 329.3 ps on the same wire and resistance, its
+# capacitance from 32.5 to 40.2 fF by the new wires beside it.
+LSP_ECO_SLEW_MARGIN ?= 30
 LSP_ECO_CAP_MARGIN ?= 10
 LSP_ECO_ROUNDS ?= 3
 LSP_ECO_MAX_SLEW ?= 320
