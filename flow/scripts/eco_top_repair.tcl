@@ -70,6 +70,41 @@ if {$round == 1} {
     incr ported
   }
 
+  # A partition's output drives the top's wire through the partition's own
+  # port buffer (BUFx2 in the lane), which the top cannot resize, so the
+  # wire's slew follows its capacitance, much of it to the wires beside it.
+  # Routed again, such nets came out at up to 1.56 times their slew
+  # (u_lane2/ring_in_data[2], 221.5 to 345.6 ps with the slew margin at 30%),
+  # so a net from a partition's output at more than 320/1.56 = 205 ps gets
+  # a stronger buffer beside the partition's pin, and the partition's
+  # buffer drives only the stub to it. 128 nets of the views run's top with
+  # global route 30% under the limit were over 200 ps.
+  set drive_limit [expr {$::env(LSP_ECO_MAX_SLEW) / 1.56}]
+  set driven 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set sta_net [get_nets -quiet [$net getName]]
+      if {$sta_net eq ""} {
+        utl::error FLW 998 "No timing net for [$net getName] at [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set worst 0
+      foreach load [concat [get_pins -quiet -of_objects $sta_net -filter "direction == input"] \
+                      [get_ports -quiet -of_objects $sta_net -filter "direction == output"]] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst <= $drive_limit} continue
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $sta_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
+      incr driven
+    }
+  }
+
   # A register far from its clock leaf's buffer gets a buffer of its own
   # beside it: a leaf of the register tree reached two flip-flops 47 and
   # 86 um away, whose clock pins came out at 75 ps of slew at TT
@@ -99,7 +134,7 @@ if {$round == 1} {
       incr reached
     }
   }
-  utl::info FLW 995 "$ported output ports and $reached clock pins got buffers of their own."
+  utl::info FLW 995 "$ported output ports, $driven partition outputs and $reached clock pins got buffers of their own."
 }
 
 # Nets that the repair makes or changes are estimated as placed from here
