@@ -159,8 +159,8 @@ hold miss is at the same scan hop as in trials A and C
 ``u_fit/lb2_rd_data[11]`` (4 ps). Round 2 was stopped at 06:06 UTC in its
 router's second pass.
 
-Neither trial has yet given an ECO result to the top's sign-off, the own
-checks or flat timing. Each round of the scheme costs a whole detailed route
+Neither trial C nor trial D has given an ECO result to the top's sign-off,
+the own checks or flat timing. Each round of the scheme costs a whole detailed route
 (about 50 minutes on 8 threads), so what decides the time of a full
 ``make signoff`` is how many rounds the ECO needs. Two causes of the second
 round are known from trials C and D: repair_design judges a new net with no
@@ -169,3 +169,123 @@ move the wire's slew to the buffer's input unseen (the setup miss of both
 first rounds), and the hold repair's estimate at the scan hop into
 ``u_record/drop_pending`` came out 11 to 12 ps high in each of trials A, C
 and D.
+
+Both round-1 misses came from the round's own buffers. The capture clock of
+the hold miss passes through ``eco_clock_15379``, a BUFx4 that the round had
+put beside ``u_record/drop_pending`` because the register lay more than 40 um
+from its clock leaf's buffer; it takes 33.6 ps at BC, and the repair had
+judged its new net with no wire. The port buffers' input nets were likewise
+new and without parasitics.
+
+Trial E: new and changed nets estimated as placed
+-------------------------------------------------
+
+In the repair step the extraction stays the source for every net as routed,
+and the nets that the repair makes or changes are estimated as placed
+(``est::set_parasitics_src placement``; the nets on the round's own port and
+clock buffers are estimated by ``est::estimate_parasitic_net`` before
+``repair_design``). Commit 3c972af, slew margin 10% as before, on trial D's
+routed top (the same ``6_final``), 8 threads, beside other runs:
+
+::
+
+  Before the ECO: setup 46.7 ps at WC, hold -13.0 ps at BC, 22 slew and 0 capacitance violations
+  Round 1: 34 nets on the round's own buffers estimated as placed.
+  Round 1, after repair_design: setup -28.4 ps at WC, hold -13.0 ps at BC, 0 slew and 0 capacitance violations
+  Round 1, after repair_timing, new nets estimated: setup 15.3 ps at WC, hold 10.0 ps at BC, 0 slew and 0 capacitance violations
+  Round 1: 380 new or resized cells, 714 nets to reroute.
+  Round 1: the wires of 14549 nets taken off; every net is routed from its guides.
+  Round 1, extracted: setup 31.2 ps at WC, hold 9.0 ps at BC, 1 slew and 0 capacitance violations
+
+With the port buffers' input nets estimated, repair_design now sees the
+setup they cost (-28.4 ps) and repair_timing mends it. The router went
+7,239, 973, 675 and 18 violations after its first four passes and 0 at its
+end, with no stop, in 55 minutes. The worst paths after the round: setup
++31.2 ps from ``res_ready`` to ``u_regs/no_trig_count[13]``, hold +9.0 ps
+from ``timebase[14]`` to ``u_stamps/timebase_q[14]``; the scan hop into
+``u_record/drop_pending`` no longer binds.
+
+The one slew miss is ``u_fit/lb2_offer_flags[2]`` at 329.3 ps, on a net
+that the round had not touched: in ``6_final`` it read 262.9 ps, under the
+repair's target of 288 ps, with the same wire (the same DEF route on M5 and
+M6, 1,853 ohm); its capacitance rose from 32.5 to 40.2 fF by the wires
+that the round laid beside it. Over the 1,475 input pins above 150 ps on
+nets present before and after the round, the slew after the round was at
+most 1.36 times that before (median 1.00, 99th percentile 1.11), read in
+``sta`` from both databases' netlists and parasitics at WC. The ECO's slew
+margin is therefore 30% from commit b97e703 (224 ps, which 1.36 times
+leaves at 305 ps); 270 pins of ``6_final`` lie above 224 ps, against 44
+above 288.
+
+On trial E's round-1 result (``7_eco.*`` as the make target writes it with
+one round):
+
+- ``signoff run --only parasitics,slack,clocks,electrical`` (own ``--out``):
+  slack PASS (30 of 30; setup +20.8 ps, hold +9.1 ps), clocks PASS (16 of
+  16), parasitics PASS; electrical FAIL on that one pin in func and shift
+  at SS (0.3293 ns, at most 0.32). That is no sign-off: the other checks
+  did not run.
+- ``make flat-timing`` with that run's netlist and parasitics for the top
+  and the partitions' sign-off runs of the views run: PASS in both modes at
+  SS and FF; setup +8.1 ps at SS in func (+179.1 in shift), hold +6.7 ps at
+  FF (+23.9 at SS), 376 s.
+
+Trial F: slew margin 30%
+------------------------
+
+Commit b97e703 (trial E's repair step with the slew margin at 30%), on the
+same ``6_final``:
+
+::
+
+  Round 1, after repair_design: setup -23.4 ps at WC, hold -13.0 ps at BC, 0 slew and 0 capacitance violations
+  Round 1, after repair_timing, new nets estimated: setup 12.5 ps at WC, hold 10.0 ps at BC, 0 slew and 0 capacitance violations
+  Round 1: 514 new or resized cells, 911 nets to reroute.
+  Round 1: the wires of 14485 nets taken off; every net is routed from its guides.
+  Round 1, extracted: setup 28.5 ps at WC, hold 2.2 ps at BC, 1 slew and 0 capacitance violations
+
+The router went 7,720, 951, 637 and 14 violations after its first four
+passes and 0 at its end, in 52 minutes. The worst hold path is now a pixel
+port, ``pix3_data[37]`` into ``u_lane3`` (+2.2 ps). The one slew miss moved
+to ``u_lane2/ring_in_data[2]`` (345.6 ps), again on a net that the round had
+not touched: 221.5 ps in ``6_final``, just under the new target of 224 ps.
+Over the 1,321 pins above 150 ps on nets present before and after, the
+ratio was at most 1.56 (median 1.00, 99th percentile 1.17); the next
+largest were 1.28 and 1.26, on the fit engine's ``lb1_offer_`` pins. Round 2
+(59 cells, hold buffers to the 10 ps margin and the slew pin) was stopped in
+its routing once the cause was clear.
+
+Every net over the limit after a round in trials C to F was driven by a
+partition's output (the lanes' offer buses and ring data into the fit
+engine and lane 2, and the lanes' scan outputs), whose port buffer in the
+partition is a BUFx2 that the top cannot resize. Such a net's slew follows
+its capacitance, and with a weak driver the capacitance to the wires beside
+it, which a round's new routing changes, decides whether it stays under the
+limit.
+
+Trial G: a buffer beside each weakly driven partition output
+------------------------------------------------------------
+
+In round 1 a net from a partition's output whose slowest load reads over
+320/1.56 = 205 ps gets a BUFx4 beside the partition's pin, so that the
+partition's BUFx2 drives only the stub to it (commit bd34966, on the same
+``6_final``, slew margin 30%):
+
+::
+
+  Before the ECO: setup 46.7 ps at WC, hold -13.0 ps at BC, 22 slew and 0 capacitance violations
+  5 output ports, 116 partition outputs and 12 clock pins got buffers of their own.
+  Round 1: 266 nets on the round's own buffers estimated as placed.
+  Round 1, after repair_design: setup -23.4 ps at WC, hold -13.0 ps at BC, 0 slew and 0 capacitance violations
+  Round 1, after repair_timing, new nets estimated: setup 12.5 ps at WC, hold 10.0 ps at BC, 0 slew and 0 capacitance violations
+  Round 1: 492 new or resized cells, 924 nets to reroute.
+  Round 1: the wires of 14485 nets taken off; every net is routed from its guides.
+  Round 1, extracted: setup 30.2 ps at WC, hold 2.0 ps at BC, 0 slew and 0 capacitance violations
+  Round 2: nothing left to repair.
+
+The legalizer moved the new cells by 18.4 um at most. The router went
+7,196, 952, 582 and 18 violations after its first four passes and 0 at its
+end, in 62 minutes beside the clean run's top. Round 1 is the ECO's result:
+round 2's repair step found nothing to repair and ended the ECO. The worst
+paths: setup +30.2 ps from ``res_ready`` to ``u_regs/no_trig_count[13]``,
+hold +2.0 ps from ``pix3_data[37]`` into ``u_lane3``.

@@ -44,3 +44,8 @@ eco-trial-c-r1,7451828,lsp_top,repair ECO round 1 extracted (every net routed fr
 eco-trial-d-grt,80e6040,lsp_top,global route after repair (SLEW_MARGIN 30),12.2,0.0,10.0,0,,,,352 buffers on 196 nets (112 on 68 before); 15 hold buffers; views run's tree
 eco-trial-d-route,80e6040,lsp_top,routed (6_final; ECO's own extraction),46.7,,-13.0,0,0,,,22 slew pins before the ECO (38 before); lane 2 offer bus 5-31 ps and scan_out[8] 115 ps over; none on the read data
 eco-trial-d-r1,3a8879a,lsp_top,repair ECO round 1 extracted (every net routed from its guides),-2.9,,-1.4,,0,,,trial D top (SLEW_MARGIN 30 at global route); 363 new or resized cells; scan_out[1] behind a port buffer at 358 ps of slew; 2 slew misses; round 2 not finished
+eco-trial-e-r1,3c972af,lsp_top,repair ECO round 1 extracted (new and changed nets estimated as placed),31.2,,9.0,,0,,,trial D top; 380 new or resized cells; router 0 at its end in 55 min; 1 slew miss u_fit/lb2_offer_flags[2] 329.3 ps on an untouched net (262.9 ps before)
+eco-trial-e-signoff,3c972af,lsp_top,signoff run --only parasitics slack clocks electrical on trial E round 1,20.8,,9.1,,,,,slack clocks parasitics PASS; electrical FAIL on u_fit/lb2_offer_flags[2] (0.3293 ns); no sign-off
+eco-trial-e-flat,3c972af,flat,make flat-timing on trial E round 1 (top's signoff-run parasitics),8.1,,6.7,,,,,PASS func and shift at SS and FF; shift setup +179.1 ps; 376 s
+eco-trial-f-r1,b97e703,lsp_top,repair ECO round 1 extracted (slew margin 30%),28.5,,2.2,,0,,,trial D top; 514 new or resized cells; 1 slew miss u_lane2/ring_in_data[2] 345.6 ps on an untouched net (221.5 ps before; ratio 1.56); round 2 stopped
+eco-trial-g-r1,bd34966,lsp_top,repair ECO round 1 extracted (BUFx4 beside 116 partition outputs),30.2,,2.0,,0,,,trial D top; 492 new or resized cells; 0 slew and 0 capacitance misses; router 0 at its end in 62 min; round 2 found nothing to repair
