@@ -289,3 +289,30 @@ end, in 62 minutes beside the clean run's top. Round 1 is the ECO's result:
 round 2's repair step found nothing to repair and ended the ECO. The worst
 paths: setup +30.2 ps from ``res_ready`` to ``u_regs/no_trig_count[13]``,
 hold +2.0 ps from ``pix3_data[37]`` into ``u_lane3``.
+
+On trial G's result (``7_eco.*`` as ``make top-eco`` writes it):
+
+- ``signoff run signoff/lsp_top.toml`` with its own ``--out``, without
+  ``--record``, beside the partitions' sign-off runs of the views run:
+  ``SIGNOFF FAIL lsp_top (not signed off): 28 passed; failed: levels,
+  record``. Every check of the layout, timing, function and decks passed:
+  slack (30 of 30; setup +19.5 ps, hold +7.9 ps), electrical (13 of 13),
+  clocks, routing, lvs, drc (2,749 s), ir, power and the rest. ``levels``
+  failed because the lane's sign-off run beside it had judged another copy
+  of the lane's GDS (SHA-256 d26f3658 against e399d53c, the same layout
+  streamed again in another build folder), and with that the top's power
+  counted no lane (31.6 mW against the release run's 149.9), which
+  ``record`` then failed with the cell area (2,343.3 um2 against 2,285.8,
+  the round's 492 cells). Both come from the trial's build folder, not from
+  the layout; the clean run below judges each partition's own GDS.
+- ``make flat-timing`` with that run's netlist and parasitics for the top
+  and the views run's partition runs: PASS in both modes at SS and FF;
+  setup +8.1 ps at SS in func (+167.4 in shift), hold +6.5 ps at FF
+  (+23.6 at SS), 431 s.
+- ``make handoff`` ran on trial E's result (31 files, PASS in 1,102 s), not
+  on trial G's.
+
+The top's global route, tree and routing are deterministic at a fixed
+thread count: the clean run's ``4_cts.odb`` at bd34966 equals trial D's
+byte for byte, and its ``6_final.v`` and ``6_final.spef`` equal trial D's
+but for the SPEF's date line.

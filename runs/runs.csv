@@ -49,3 +49,5 @@ eco-trial-e-signoff,3c972af,lsp_top,signoff run --only parasitics slack clocks e
 eco-trial-e-flat,3c972af,flat,make flat-timing on trial E round 1 (top's signoff-run parasitics),8.1,,6.7,,,,,PASS func and shift at SS and FF; shift setup +179.1 ps; 376 s
 eco-trial-f-r1,b97e703,lsp_top,repair ECO round 1 extracted (slew margin 30%),28.5,,2.2,,0,,,trial D top; 514 new or resized cells; 1 slew miss u_lane2/ring_in_data[2] 345.6 ps on an untouched net (221.5 ps before; ratio 1.56); round 2 stopped
 eco-trial-g-r1,bd34966,lsp_top,repair ECO round 1 extracted (BUFx4 beside 116 partition outputs),30.2,,2.0,,0,,,trial D top; 492 new or resized cells; 0 slew and 0 capacitance misses; router 0 at its end in 62 min; round 2 found nothing to repair
+eco-trial-g-signoff,bd34966,lsp_top,signoff run (own --out) on trial G's ECO result,19.5,,7.9,,0,,,28 passed; levels FAIL (the lane run beside it judged another stream of the lane GDS) and record FAIL (power without the lanes 31.6 mW; cell area 2343.3 um2); drc lvs slack electrical clocks ir PASS
+eco-trial-g-flat,bd34966,flat,make flat-timing on trial G's ECO result (top's signoff-run parasitics),8.1,,6.5,,,,,PASS func and shift at SS and FF; shift setup +167.4 ps; 431 s
