@@ -389,8 +389,10 @@ views, so its figures are optimistic as well, and the top is not signed off.
 The views are now tables on the pin's slew, valued from the partitions' own
 paths, and the block's own timing models for the chip are written the same
 way. The top built with them routes with setup met in flat timing before its
-repair ECO; the ECO and the top's sign-off on its result are still to run
-(``runs/signoff-run.rst``). The status table of the README lists every
+repair ECO. On one ECO result of that top, the top's own sign-off run passed
+its layout, timing and deck checks and flat timing passed at SS and FF
+(``runs/eco-routing.rst``, trial G); the top's sign-off from one
+``make signoff`` is still to run (``runs/eco-run.rst``). The status table of the README lists every
 target with its measured figure and the run that gave it.
 
 Hand-off views

@@ -46,39 +46,62 @@ below, and the table names the run of each.
   top's sign-off, the own checks and flat timing did not run. `make signoff`
   ended with `make signoff failed: lsp_top own after`.
 
-The ECO's routing was then reworked on that run's routed top
-(`runs/eco-routing.rst`): routing only the changed cells' nets among the
-others' wires stopped with DRT-1231 in every first try (five stops, on
-SDFHx1 scan pins in `u_stamps`), and a second try in the same session
-routed from the stopped router's state and left 544 violations unmended. The
-ECO now runs each round's repair and routing in sessions of their own and
-routes every net again from its guides (commit 7451828); its first round
-on that top routed with 0 violations and no stop, and its extraction
-missed setup by 65.7 ps at `scan_out[0]` and hold by 2.3 ps, which its
-second round is to repair. That second round, and with it the top's sign-off on
-an ECO result, has not finished. The top's global route now repairs slew
-30% under the limit (commit 80e6040); on the same tree the routed top then
-missed the slew limit on 22 pins instead of 38 and had +46.7 ps of setup
-before its ECO, and the ECO's first round left -2.9 ps of setup and -1.4 ps
-of hold (trial D).
+- **ECO run** (`runs/eco-run.rst`): `make signoff` on an emptied `build/`,
+  started at b97e703; the top's ECO scripts of bd34966 came in before the
+  top's ECO started. `lsp_lane` gave SIGNOFF PASS (28 passed) and `lsp_fit`
+  SIGNOFF PASS (29 passed), both with `--record` and the figures of the
+  views run again; the top's routed `6_final` equals trial D's below. The
+  run was stopped in the top's ECO, so the top's sign-off, the own checks
+  and flat timing of this run have not run (`runs/eco-run.rst` gives where
+  it stood).
+
+The top's repair ECO was reworked on one routed top, the views run's tree
+with the top's global route 30% under the slew limit (commit 80e6040), in
+trials C to G (`runs/eco-routing.rst`). Each round runs its repair and its
+routing in OpenROAD sessions of their own and routes every net again from
+its guides, since routing only the changed cells' nets stopped with
+DRT-1231 in every first try. Three causes kept the first round from being
+the last, and each is now fixed at the round's repair step:
+
+- the repair judged its own new nets with no wire (EST-0027) and kept the
+  whole extracted wire on nets that it split, which hid a port buffer's
+  358 to 396 ps of slew and 11 to 12 ps of hold at one scan hop; new and
+  changed nets are now estimated as placed (commit 3c972af; trial E:
+  round 1 extracted setup +31.2 ps, hold +9.0 ps, one slew pin);
+- routing every net again raised the slew of nets that the round had not
+  touched up to 1.36 times; the slew margin is 30% (commit b97e703;
+  trial F: one slew pin again, a ring net at 1.56 times);
+- every such net was driven by a partition's output through the
+  partition's BUFx2 port buffer, which the top cannot resize; a net from a
+  partition's output over 320/1.56 ps now gets a BUFx4 beside the pin
+  (commit bd34966; trial G: 116 buffers, round 1 extracted setup +30.2 ps,
+  hold +2.0 ps, no slew or capacitance miss, and round 2 found nothing to
+  repair).
+
+On trial G's ECO result, `signoff run` for the top (own `--out`, not a
+`make signoff`) passed 28 checks, among them slack (setup +19.5 ps, hold
++7.9 ps), electrical, clocks, routing, lvs, drc and ir, and failed `levels`
+and `record` only because the lane's sign-off run beside it had judged
+another stream of the lane's GDS in another build folder (so the top's
+power counted no lane). Flat timing on that result passes in both modes at
+SS and FF (setup +8.1 ps, hold +6.5 ps). The top's tree and routing repeat
+byte for byte at a fixed thread count (the ECO run's `6_final` equals trial
+D's), so the ECO run is expected to give trial G's result, but it has not
+been seen to.
 
 The top's SIGNOFF PASS of the release run rests on the old views, which are
 now known to be optimistic, so the top is not signed off, and neither is the
-block as a whole. Flat timing of the views run's routed top before its ECO
-(the flow's netlist and parasitics) meets setup at +8.1 ps at SS in func, and
-misses hold by 7.0 ps at FF, which the ECO's hold repair is for. No ECO
-result of the views run's top has reached the top's sign-off, the own
-checks or flat timing yet.
+block as a whole, until the ECO run's top passes.
 
 RTL freeze is declared as of commit bd697c7 and the outline is frozen
 (`doc/plan.rst`, RTL freeze).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run`, lane, views run |
-| core clock, fit engine | same | setup +8.1 ps (SS), hold +6.7 ps (FF), after the setup ECO | `signoff run`, fit, views run |
-| core clock, top | same | not signed off: routed with 0 violations, then +30.8 ps (SS) and -10.7 ps (FF) by the ECO's own extraction before its repair; after the ECO's first round -65.7 ps (SS) and -2.3 ps (FF), second round not finished; the release run's +7.3 / +9.0 ps rest on the old views | ECO logs, views run's top (`runs/eco-routing.rst`, trial C) |
-| flat timing | same, all five partition instances | before the top's ECO: setup +8.1 ps (SS, func), shift +156.5 ps; hold -7.0 ps (FF); release run: setup -42.6 ps on `scan_in[1]` | `make flat-timing FLAT_FROM=flow`, views run (not the sign-off inputs) |
+| core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run`, lane, views run and ECO run (the same figures) |
+| core clock, fit engine | same | setup +8.1 ps (SS), hold +6.7 ps (FF), after the setup ECO | `signoff run`, fit, views run and ECO run (the same figures) |
+| core clock, top | same | not signed off: setup +19.5 ps (SS), hold +7.9 ps (FF), both modes, extracted, on trial G's ECO result (the ECO's own extraction +30.2 / +2.0 ps); the release run's +7.3 / +9.0 ps rest on the old views | `signoff run` with its own `--out` on trial G (`runs/eco-routing.rst`); not a `make signoff` |
+| flat timing | same, all five partition instances | met on trial G's ECO result: setup +8.1 ps (SS, func), shift +167.4 ps; hold +6.5 ps (FF); release run: setup -42.6 ps on `scan_in[1]` | `make flat-timing` on trial G's top sign-off run and the views run's partition runs (`runs/eco-routing.rst`) |
 | throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload` |
 | bench | every run passes, RTL and netlists | 12 of 12 runs; routed netlists of every level pass from four start states | `signoff run`, every level, release run (lane and fit engine again in the views run) |
 | coverage | 90% lines and branches | lane 99.3% / 98.1%, fit 98.1% / 97.3%, top 98.5% / 97.6% | `signoff run`, release run (lane and fit engine again) |
@@ -93,31 +116,40 @@ RTL freeze is declared as of commit bd697c7 and the outline is frozen
 | DRC, LVS | clean | every level clean (the kit's deck finds no marker beyond the stock block's) | `signoff run`, release run (lane and fit engine again) |
 
 Open items:
-- The top's repair ECO with the whole route in each round (commit 7451828)
-  has routed one round clean; a full ECO result, the top's sign-off, the own
-  checks and flat timing on it, and then one `make signoff` on an emptied
-  `build/` with all of them, are still to run (`runs/eco-routing.rst`).
-  Until then `signoff/pending` keeps the flat timing row.
-- Each ECO round takes about 50 minutes (the whole detailed route), and its
-  first round leaves misses for a second: new nets are judged with no wire
-  (EST-0027), so a port buffer that the first round puts at the end of a long
-  wire hid a 358 to 396 ps slew at its input in both trials, and hold at one
-  scan hop (into `u_record/drop_pending`) lost 11 to 12 ps from estimate to
-  extraction in each of three trials.
-  With two or three rounds, `make signoff` from an emptied `build/` takes
-  about six hours.
+- The ECO run has not finished: the top's sign-off, the own checks, flat
+  timing and the summed drop on its ECO result, and with them the top's
+  SIGNOFF PASS from one `make signoff`, are still to run. Until then
+  `signoff/pending` keeps the flat timing row. Trial G's figures above come
+  from a `signoff run` beside partition runs of another build folder, which
+  failed `levels` and `record` for that reason; its top power left the
+  lanes out, and the top's IR drop in that run is optimistic for the same
+  reason.
+- Each ECO round routes the whole top again (52 to 62 minutes on 8 threads
+  beside other runs). On the current top one round suffices (trial G); a
+  change before it can bring a second round back, since the reroute moves
+  the slew of untouched nets (99th percentile 1.11 to 1.17 times, at most
+  1.56).
+- The lanes' and the fit engine's output ports are driven by BUFx2 port
+  buffers, so the top's ECO puts 116 BUFx4 beside partition pins whose nets
+  would otherwise follow the capacitance of their neighbours. Stronger port
+  buffers in the partitions would make those unneeded; that is a partition
+  rebuild and has not been done.
+- The top's worst hold after its ECO is at a pixel port (`pix3_data[37]`
+  into `u_lane3`): +2.0 ps by the ECO's own extraction and +7.9 ps (the
+  top's worst) by sign-off's on trial G.
 - The partitions' views take their values from the partitions' own paths,
   because OpenSTA's `write_timing_model` gave figures 7 to 27 ps optimistic
   at every input; its cause was not found (`runs/views.rst`). The top's
   hand-off models are written the same way; `make handoff` passed with them
-  on the release run's databases (31 files), not yet on a new run's.
+  on the release run's databases and on trial E's ECO result (31 files),
+  not yet on the ECO run's.
 - Lanes 0 and 1 are clocked 46.9 ps after the other partitions, because their
   scan inputs cross the strip within the nominal 200 ps func budget of a scan
   port; their scan outputs then have that much less.
 - Lane 2's read data meets the slew limit at global route since commit
   80e6040, but its offer bus (`lb2_offer_start`, `lb2_offer_pairs`,
   `lb2_offer_pos`) still misses it by 5 to 31 ps once routed, and
-  `scan_out[8]` by 115 ps; the ECO repairs them.
+  `scan_out[8]` by 115 ps; the ECO's first round repairs them (trial G).
 - The partitions' insertion delays differ (views: about 206 ps in a lane,
   299 ps in the fit engine at SS). The top's trunk feeds each pin early by its
   own delay instead of one common target, which costs about 500 ps of
@@ -169,7 +201,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout and Python 3.
 | `make lane-check`, `fit-check`, `top-check` | holds a placed level to the floorplan and scan targets |
 | `make lane-final`, `fit-final`, `top-final` | the level through the clock tree, routing, fill and GDS (`build/flow/LEVEL/results/6_final.*`); the partitions' abstracts and Liberty views by `lane-views`, `fit-views` (setup and hold as tables on the input slew, from the partition's own paths) |
 | `make fit-eco` | the setup ECO on the routed fit engine (useful skew on the pair-sum registers), into `build/flow/lsp_fit/results/7_eco.*`, which the fit engine's views, sign-off and the top use |
-| `make top-eco` | the repair ECO on the routed top (slew, capacitance, hold and setup with the routed parasitics, in at most three rounds until nothing is left; each round's repair and routing in OpenROAD sessions of their own, every net routed again from its guides; `flow/scripts/eco_top.sh`), into `build/flow/lsp_top/results/7_eco.*`, which the top's sign-off judges |
+| `make top-eco` | the repair ECO on the routed top (in its first round a buffer beside each output port at the end of a long wire, each weakly driven partition output and each far clock pin; slew 30% under the limit, capacitance, hold and setup with the routed parasitics, new and changed nets estimated as placed; in at most three rounds until nothing is left; each round's repair and routing in OpenROAD sessions of their own, every net routed again from its guides; `flow/scripts/eco_top.sh`), into `build/flow/lsp_top/results/7_eco.*`, which the top's sign-off judges |
 | `make flow-check-final` | the floorplan, scan and SLVT check on the routed levels |
 | `make scan-sim` | scan shift simulation through every chain of the assembled netlists |
 | `make xcheck-sim` | four-state netlist simulation (Icarus): no control output unknown after reset |
@@ -179,7 +211,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout and Python 3.
 | `make handoff` | the views for chip integration into `build/handoff/` (`doc/integration.rst`, Hand-off views) |
 | `make pin-plan` | the pin plan in `doc/integration.rst` from the routed top |
 | `make block-picture` | the block picture `runs/pictures/lsp_top_block.png` from the routed databases |
-| `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; 4 h 45 min in the release run, about six hours now that each round of the top's ECO routes the whole top (no full run with it yet) |
+| `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; 4 h 45 min in the release run; the ECO run reached the top's ECO after about 4 h 10 min beside other runs, and the ECO's round (about an hour), the top's sign-off (about 45 minutes) and flat timing come after it (no full run with the current ECO yet) |
 | `make view-tables-test` | `flow/scripts/view_tables.py`, which joins the views' tables, on small models: one good join and ten bad inputs that must stop it |
 | `make view-slew` | setup slack of one partition input (`VIEW_PORT`) at 0 to 300 ps of slew at its pin, the partition alone at SS |
 | `make pictures` | layout pictures of the routed levels into `runs/pictures/` |
