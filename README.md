@@ -15,7 +15,8 @@ The design has three levels: `lsp_lane` (hardened once, placed four times),
 `lsp_fit` and `lsp_top`, in a 722.736 x 144.18 um strip. The picture shows the
 partitions with their SRAMs, the top's own cells in the band along the north
 edge and the pixel-port buffers along the south edge (`make block-picture`,
-from the routed databases of the release run). The specification is in
+from trial G's ECO result of the top and the partitions it was built with,
+`runs/eco-routing.rst`). The specification is in
 `doc/plan.rst` (levels, clocks, budgets, floorplan, power grid) and
 `doc/interface.rst` (ports, ring frames, registers, arithmetic), the notes for
 chip integration in `doc/integration.rst`, and the review table in
