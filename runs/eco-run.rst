@@ -42,13 +42,31 @@ ran beside it until 11:00.
      - the same figures as trial G: 116 partition outputs buffered, 492 new
        or resized cells, estimated setup +12.5 ps and hold +10.0 ps
    * - top ECO, round 1 route and extraction
+     - 11:59
+     - router 7,196, 952, 582, 18, 3, 3 and 0 violations, as trial G's;
+       extracted setup +30.2 ps at WC, hold +2.0 ps at BC, no slew or
+       capacitance miss; ``7_eco_r1.v`` equals trial G's byte for byte and
+       ``7_eco_r1.spef`` equals it but for the date line
+   * - top ECO, round 2 repair (ends the ECO when nothing is left)
+     - 12:03
+     - nothing left to repair: round 1 is the ECO's result
+   * - ``signoff run --record``, ``lsp_top`` (beside the own checks)
+     - not finished
+     - 22 checks had passed when the run was stopped, among them slack
+       (hold +7.9 ps at FF, as trial G), electrical, clocks, power (150 mW
+       with the four lanes) and ir (1.07% on VDD); routing, mutants, lvs,
+       drc, levels, goals and record had not reported
+   * - own checks (floorplan, scan shift, four-state, read latency)
      - not finished
      - running when the run was stopped
-   * - ``signoff run --record``, ``lsp_top``; own checks; flat timing;
-       summed drop
+   * - flat timing, summed drop
      - not run
      -
 
-The run was stopped in the top's ECO, so it gives no sign-off of the top,
-no own check and no flat timing. The partitions' sign-offs of this run are
+The run was stopped at 12:10 UTC, in the top's sign-off, so it gives no
+sign-off of the top, no own check and no flat timing. ``make signoff``
+started again on its build keeps every flow stage by its key, the top's ECO
+included, and runs the sign-offs and own checks again. Its top after the ECO's first
+round is the layout that trial G's sign-off run and flat timing judged
+(``runs/eco-routing.rst``): the same netlist and parasitics. The partitions' sign-offs of this run are
 complete and equal the views run's.

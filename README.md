@@ -51,10 +51,13 @@ below, and the table names the run of each.
   started at b97e703; the top's ECO scripts of bd34966 came in before the
   top's ECO started. `lsp_lane` gave SIGNOFF PASS (28 passed) and `lsp_fit`
   SIGNOFF PASS (29 passed), both with `--record` and the figures of the
-  views run again; the top's routed `6_final` equals trial D's below. The
-  run was stopped in the top's ECO, so the top's sign-off, the own checks
-  and flat timing of this run have not run (`runs/eco-run.rst` gives where
-  it stood).
+  views run again; the top's routed `6_final` equals trial D's below, and
+  its ECO ended after one round with setup +30.2 ps and hold +2.0 ps by its
+  own extraction and no slew or capacitance miss, the netlist and
+  parasitics of trial G. The run was stopped in the top's sign-off (22
+  checks passed by then, slack, electrical, clocks, power and ir among
+  them), so the top's sign-off, the own checks and flat timing of this run
+  have not reported (`runs/eco-run.rst`).
 
 The top's repair ECO was reworked on one routed top, the views run's tree
 with the top's global route 30% under the slew limit (commit 80e6040), in
@@ -117,7 +120,8 @@ RTL freeze is declared as of commit bd697c7 and the outline is frozen
 | DRC, LVS | clean | every level clean (the kit's deck finds no marker beyond the stock block's) | `signoff run`, release run (lane and fit engine again) |
 
 Open items:
-- The ECO run has not finished: the top's sign-off, the own checks, flat
+- The ECO run has not finished: the top's sign-off (stopped before routing,
+  lvs, drc and the project checks had reported), the own checks, flat
   timing and the summed drop on its ECO result, and with them the top's
   SIGNOFF PASS from one `make signoff`, are still to run. Until then
   `signoff/pending` keeps the flat timing row. Trial G's figures above come
