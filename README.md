@@ -24,8 +24,9 @@ chip integration in `doc/integration.rst`, and the review table in
 
 ## Status
 
-Two runs of `make signoff` on an emptied `build/` stand behind the figures
-below, and the table names the run of each.
+Three runs of `make signoff` on an emptied `build/` and the ECO trials on
+one routed top stand behind the figures below, and the table names the run
+of each. The figures are from commits up to 477f959.
 
 - **Release run** (`runs/release-run.rst`, commits cf863fe and 3404568):
   every level gave SIGNOFF PASS and `--release` PASS, and every own check
