@@ -362,14 +362,31 @@ def write_record(folder, sessions, inputs, before, before_label, remarks):
     first = sessions[0]
     offsets = [first["latency"][("clk", p)]["offset"] for p in LANES]
     partition_count = sum(first["latency"][("clk", p)]["registers"] for p in PARTITIONS)
+    offset = first["references"]["clk"]["offset"]
+    fit_offset = first["latency"][("clk", "u_fit")]["offset"]
+    # The sentence follows the partitions' registers as clocked: earlier or
+    # later than the top's own on the whole, or mixed
+    partition_offsets = offsets + [fit_offset]
+    if max(partition_offsets) < 0:
+        cause = "the partitions' registers are clocked earlier than the top's"
+    elif min(partition_offsets) > 0:
+        cause = "the partitions' registers are clocked later than the top's"
+    else:
+        cause = "some partitions' registers are clocked earlier than the top's and some later"
+    if offset < 0:
+        effect = ("An early reference makes every input arrive early and every output leave early, which takes the "
+                  "difference from the input ports' hold and the output ports' setup and gives it to the input ports' "
+                  "setup and the output ports' hold.")
+    else:
+        effect = ("A late reference makes every input arrive late and every output leave late, which takes the "
+                  "difference from the input ports' setup and the output ports' hold and gives it to the input ports' "
+                  "hold and the output ports' setup.")
     out += paragraph(
-        f"The two means differ because the partitions' registers are clocked earlier than the top's. In "
+        f"The two means differ because {cause}. In "
         f"{name_of(names[0])} the lanes' mean latencies lie {min(offsets):+.1f} to {max(offsets):+.1f} ps and the "
-        f"fit engine's {first['latency'][('clk', 'u_fit')]['offset']:+.1f} ps from the top's, and the partitions hold "
+        f"fit engine's {fit_offset:+.1f} ps from the top's, and the partitions hold "
         f"{partition_count:,} of the {first['latency'][('clk', 'all')]['registers']:,} registers on ``clk``, so the mean "
-        f"over all of them lies {first['references']['clk']['offset']:+.1f} ps from the top's. An early reference "
-        "makes every input arrive early and every output leave early, which takes the difference from the input "
-        "ports' hold and the output ports' setup and gives it to the input ports' setup and the output ports' hold.")
+        f"over all of them lies {offset:+.1f} ps from the top's. {effect}")
 
     # Ports
     out += ["Ports", "-----", ""]
