@@ -62,8 +62,7 @@ layer. Inside the block, M7 straps at a pitch of 5.4 um cross the partitions
 and connect to their supply pins, which are horizontal M6 straps 0.288 um wide
 at a pitch of 5.4 um (listed in the pin plan). The top's own M5 and M6 straps
 serve only its rows. In the current grid the M8 straps are 1.6 um wide at a
-pitch of 10.8 um and the M9 straps 1.6 um at 21.6 um (plan, Power grid). The
-routed top of commit b5492af still had the first grid, with M9 at 43.2 um.
+pitch of 10.8 um and the M9 straps 1.6 um at 21.6 um (plan, Power grid).
 
 The static drop is held to 2% per rail, shared as 0.5% inside each partition
 and 1.5% at the top. The analysis takes every M9 strap as an ideal source, so
@@ -77,23 +76,20 @@ must be budgeted by the chip.
      - value
      - from
    * - power in the sustained workload
-     - 149.8 mW, of which 148.2 mW in the partitions
-     - sign-off run of the routed top, b5492af
+     - 149.9 mW, of which 148.2 mW in the partitions
+     - the top's sign-off in the ECO run (``runs/eco-run.rst``)
    * - power of one partition
      - lane 29.6 mW, fit engine 29.8 mW
-     - sign-off runs, lane at 34328cb, fit engine at b5492af
+     - the partitions' sign-off in the same run
    * - drop inside a partition
      - lane 0.22%, fit engine 0.17%
      - the same runs
    * - drop in the top's grid
-     - 2.24% (VDD) and 2.14% (VSS) at lane 2, first grid
-     - sign-off run of the routed top, b5492af
+     - 1.07% (VDD, at lane 0) and 0.93% (VSS, at lane 2)
+     - the top's sign-off in the same run
    * - drop of top and partition added
-     - 2.46% (VDD) and 2.35% (VSS) at lane 2, first grid
+     - at most 1.29% (VDD, lane 0) and 1.14% (VSS, lane 2)
      - ``make ir-sum`` on those runs (``runs/ir.rst``)
-   * - drop in the current grid
-     - 1.07% (VDD) and 0.93% (VSS), an estimate on the floorplan
-     - ``scripts/ir_grid.tcl`` (plan, Power grid); no sign-off run yet
 
 The SRAMs are counted at 3 mW for each ``fakeram_256x128`` and 2 mW for each
 ``fakeram_256x64`` at full rate, which are estimates.
@@ -125,16 +121,16 @@ the host interface at the block's insertion delay after the edge reaches
      - TT
      - FF
    * - ``clk``
-     - 463.2
-     - 351.4
-     - 288.3
+     - 458.5
+     - 344.8
+     - 280.3
    * - ``ring_clk``
-     - 507.4
-     - 373.1
-     - 297.9
+     - 505.7
+     - 372.6
+     - 297.8
 
-These figures come from the top's sign-off in the release run
-(``runs/release-run.rst``).
+These figures come from the top's sign-off in the ECO run
+(``runs/eco-run.rst``).
 
 .. list-table:: Insertion delay of the partitions, rising edge (ps)
    :header-rows: 1
@@ -170,8 +166,8 @@ views (``build/flow/lsp_lane/views/lsp_lane_{slow,typical,fast}.lib`` from the
 lane's routed database of run ``lane-route-2``, and
 ``build/flow/lsp_fit/views/lsp_fit_*.lib`` from the fit engine's setup ECO,
 run ``fit-eco``). The mean arrivals are those of the partitions' sign-off runs
-in the release run, which gave the same figures as the earlier ones (lane at
-34328cb, fit engine at b5492af). The sign-off figure counts from the
+in the ECO run, which gave the same figures as the release run's
+(``runs/eco-run.rst``). The sign-off figure counts from the
 port with its input driver, and the views are written without it, so the mean
 can exceed the view's longest path. The lanes and the fit engine differ by
 about 70 ps, and the top's trunk makes up the difference.
@@ -274,9 +270,9 @@ flip-flop: a chain of odd length delivers its input inverted.
      - 1,069
      - lane 3's ring chain (207), lane 2's (207), the fit engine's (143), lane 1's (207), lane 0's (207), then the top's ring flip-flops (98)
 
-The lengths are those of the release run's scan stitching
+The lengths are those of the ECO run's scan stitching
 (``build/flow/LEVEL/reports/scan_chains.txt``), and its ``make scan-sim``
-shifted every chain at these lengths (``runs/release-run.rst``).
+shifted every chain at these lengths (``runs/eco-run.rst``).
 The block has 19,206 scan flip-flops. The longest chain takes 1,309 shift
 cycles, 6.5 us at 200 MHz. ``make scan-sim`` shifts every chain of the
 assembled netlists and compares length and polarity. No test patterns are
@@ -375,25 +371,22 @@ the same, and the corners differ in the cells alone. The static drop puts each
 partition's whole current into its supply pins at the top, as one load per
 partition.
 
-Not signed off
---------------
+Sign-off
+--------
 
-In the release run every level gives SIGNOFF PASS and the own checks pass
-except flat timing, which misses setup by 42.6 ps at SS in functional mode
-on ``scan_in[1]`` to the head of lane 0's scan chain. The cause was in the
-partitions' Liberty views, whose setup and hold figures ignored the slew at
-the partition pin and were 7 to 27 ps optimistic against the partitions' own
-paths (``runs/views.rst``). The top's sign-off in that run rests on those
-views, so its figures are optimistic as well, and the top is not signed off.
-
-The views are now tables on the pin's slew, valued from the partitions' own
-paths, and the block's own timing models for the chip are written the same
-way. The top built with them routes with setup met in flat timing before its
-repair ECO. On one ECO result of that top, the top's own sign-off run passed
-its layout, timing and deck checks and flat timing passed at SS and FF
-(``runs/eco-routing.rst``, trial G); the top's sign-off from one
-``make signoff`` is still to run (``runs/eco-run.rst``). The status table of the README lists every
-target with its measured figure and the run that gave it.
+In the ECO run (``runs/eco-run.rst``), one ``make signoff`` on an emptied
+build gives SIGNOFF PASS at ``lsp_lane``, ``lsp_fit`` and ``lsp_top`` with
+``--record``, and every own check passes: flat timing of the assembly with
+each partition's own netlist and parasitics (setup +8.1 ps at SS, hold
++6.5 ps at FF, ``runs/flat-timing.rst``), scan shift, four-state reset,
+read latency, the floorplan, scan and SLVT check and the summed drop. The
+top's drc check judged 219 of its 1,095 windows, which the sign-off tool
+draws. The release run's top sign-off rested on views that ignored the slew
+at the partition pins (``runs/views.rst``); the views are now tables on the
+pin's slew, valued from the partitions' own paths, and the block's own
+timing models for the chip are written the same way. The status table of
+the README lists every target with its measured figure and the run that
+gave it.
 
 Hand-off views
 --------------

@@ -143,5 +143,13 @@ These changes came after the release and are not part of it:
   when the router leaves a violation; routing only the changed cells' nets
   stopped on pins without an access point (DRT-1231).
 
-The run with these changes has not reached the top's sign-off
-(``runs/signoff-run.rst``).
+- The top's ECO estimates the nets that its repair makes or changes as
+  placed, repairs slew 30% under the limit, and puts a BUFx4 beside each
+  partition output whose net would read over 320/1.56 ps
+  (``runs/eco-routing.rst``).
+
+One ``make signoff`` with these changes on an emptied build (the ECO run,
+``runs/eco-run.rst``) gives SIGNOFF PASS at every level with ``--record``,
+and every own check passes, flat timing included (setup +8.1 ps at SS, hold
++6.5 ps at FF). No release has been made from it: ``signoff run --release``
+was not run on it.

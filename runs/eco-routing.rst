@@ -316,3 +316,10 @@ The top's global route, tree and routing are deterministic at a fixed
 thread count: the clean run's ``4_cts.odb`` at bd34966 equals trial D's
 byte for byte, and its ``6_final.v`` and ``6_final.spef`` equal trial D's
 but for the SPEF's date line.
+
+The ECO run's top (``runs/eco-run.rst``) came out of its ECO with trial G's
+netlist and parasitics byte for byte, and its ``make signoff`` gave SIGNOFF
+PASS at the top with the lanes' and the fit engine's own GDS beside it
+(power 149.9 mW with the lanes, ``levels`` passing, its figures written to
+``runs/signoff.csv``), and flat timing passed with the same figures as
+here.

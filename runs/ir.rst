@@ -21,9 +21,9 @@ Each run is named by the database that it signed off. The solver was fed with th
      - power_mw
      - macro_power_mw
    * - lsp_top
-     - ``build/flow/lsp_top/results/7_eco.odb`` (4f07c9f36db1)
+     - ``build/flow/lsp_top/results/7_eco.odb`` (d96299eba8aa)
      - PASS
-     - 149.86
+     - 149.93
      - 148.19
    * - lsp_lane
      - ``build/flow/lsp_lane/results/6_final.odb`` (fb8a3ec536e1)

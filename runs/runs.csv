@@ -51,3 +51,9 @@ eco-trial-f-r1,b97e703,lsp_top,repair ECO round 1 extracted (slew margin 30%),28
 eco-trial-g-r1,bd34966,lsp_top,repair ECO round 1 extracted (BUFx4 beside 116 partition outputs),30.2,,2.0,,0,,,trial D top; 492 new or resized cells; 0 slew and 0 capacitance misses; router 0 at its end in 62 min; round 2 found nothing to repair
 eco-trial-g-signoff,bd34966,lsp_top,signoff run (own --out) on trial G's ECO result,19.5,,7.9,,0,,,28 passed; levels FAIL (the lane run beside it judged another stream of the lane GDS) and record FAIL (power without the lanes 31.6 mW; cell area 2343.3 um2); drc lvs slack electrical clocks ir PASS
 eco-trial-g-flat,bd34966,flat,make flat-timing on trial G's ECO result (top's signoff-run parasitics),8.1,,6.5,,,,,PASS func and shift at SS and FF; shift setup +167.4 ps; 431 s
+eco-run-lane,414e5da,lsp_lane,signoff (routed),32.4,0.0,14.1,0,0,15266.7,21569,make signoff on an emptied build (flow stages from b97e703 and bd34966 kept by keys); SIGNOFF PASS 28 passed; same figures as views-run-lane
+eco-run-fit,414e5da,lsp_fit,signoff (routed; setup ECO),8.1,0.0,6.7,0,0,17915.3,58078,make signoff; SIGNOFF PASS 29 passed; same figures as views-run-fit
+eco-run-top,414e5da,lsp_top,signoff (routed; repair ECO one round),19.5,0.0,7.9,0,0,102336.2,14358,make signoff; SIGNOFF PASS 29 passed; trial G's netlist and parasitics; power 149.9 mW; static drop 1.07%; drc 2268 s
+eco-run-flat,414e5da,all,flat timing (func and shift; SS and FF),8.1,0.0,6.5,,,,,make signoff; PASS; setup +8.1 inside u_fit; shift SS +167.4; hold +6.5 at pix3_data[37] into u_lane3; 393 s
+eco-run-ir-sum,414e5da,all,summed static drop per partition and rail,,,,,,,,make signoff; PASS; at most 1.29% VDD (u_lane0) and 1.14% VSS (u_lane2)
+eco-run-handoff,414e5da,all,make handoff on the ECO run's databases and sign-off runs,,,,,,,,PASS; 31 files; 902 s; top models written one session a corner
