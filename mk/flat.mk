@@ -48,3 +48,14 @@ view-slew:
 	VIEW_RESULTS=$(BUILD)/flow/$(VIEW_LEVEL)/results VIEW_LEVEL=$(VIEW_LEVEL) VIEW_PORT='$(VIEW_PORT)' \
 	VIEW_MACRO_LIBS='$(VIEW_MACRO_LIBS)' FLOW_HOME=$(FLOW_HOME) \
 	  sta -no_init -no_splash -threads 1 -exit scripts/view_slew.tcl
+
+# write_timing_model's setup and hold figures against the partition's own
+# paths, with the constraints' derates and without them, the partition alone
+# at SS (runs/views.rst); prints figures, no verdict
+VIEW_DERATE_OUT ?= $(BUILD)/view-derate/$(VIEW_LEVEL)
+
+.PHONY: view-derate
+view-derate:
+	VIEW_RESULTS=$(BUILD)/flow/$(VIEW_LEVEL)/results VIEW_LEVEL=$(VIEW_LEVEL) VIEW_OUT=$(VIEW_DERATE_OUT) \
+	VIEW_MACRO_LIBS='$(VIEW_MACRO_LIBS)' FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -no_splash -threads 1 -exit scripts/view_derate.tcl
