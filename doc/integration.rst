@@ -420,6 +420,13 @@ out empty.
    * - ``MANIFEST.txt``
      - every file with its size and SHA-256, the inputs and the commit
 
+The timing models' delay arcs (clock to output, input to output) carry no
+on-chip variation of their own, since OpenSTA's ``write_timing_model`` does
+not apply ``set_timing_derate`` (``runs/views.rst``): the chip's derate on
+cell delays must cover them, as the top's does for the partitions' views.
+Their setup and hold tables come from the block's own derated paths and
+take no further derate.
+
 The SDCs place their port budgets with ``at_mean_arrival`` from the sign-off
 tool's ``sdc.tcl``. A chip flow without it needs the budgets resolved against
 the block's clock insertion delay (Clocks above). The netlists keep the

@@ -57,3 +57,4 @@ eco-run-top,414e5da,lsp_top,signoff (routed; repair ECO one round),19.5,0.0,7.9,
 eco-run-flat,414e5da,all,flat timing (func and shift; SS and FF),8.1,0.0,6.5,,,,,make signoff; PASS; setup +8.1 inside u_fit; shift SS +167.4; hold +6.5 at pix3_data[37] into u_lane3; 393 s
 eco-run-ir-sum,414e5da,all,summed static drop per partition and rail,,,,,,,,make signoff; PASS; at most 1.29% VDD (u_lane0) and 1.14% VSS (u_lane2)
 eco-run-handoff,414e5da,all,make handoff on the ECO run's databases and sign-off runs,,,,,,,,PASS; 31 files; 902 s; top models written one session a corner
+view-derate-lane,3770a32,lsp_lane,make view-derate on the ECO run's lane (SS),,,,,,,,write_timing_model less own paths: with derates setup -21.5 to -8.3 (median -13.5) hold -16.5 to -7.3 (median -13.8); without derates 0.0 at all 336 checks; the model file is the same in both sessions

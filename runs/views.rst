@@ -49,9 +49,51 @@ Two faults of the views as ``write_timing_model`` writes them:
    figures 7.3 to 16.5 ps lower (median 13.8). Both are optimistic: a
    lower setup figure lets data arrive later, a lower hold figure lets it
    arrive earlier, so the window that the view demands is about 28 ps
-   narrower than the lane's own paths. The cause inside OpenSTA's model
-   writer was not found; the clock uncertainty of the views' constraints
-   does not change the figures (written with 28 and with 0 ps, same values).
+   narrower than the lane's own paths. The clock uncertainty of the views'
+   constraints does not change the figures (written with 28 and with 0 ps,
+   same values). The cause is the constraints' 5% timing derate, which
+   ``write_timing_model`` does not apply (next section).
+
+The model writer and the derates
+--------------------------------
+
+``make view-derate`` (``scripts/view_derate.tcl``, about a minute in
+``sta``) loads the lane's routed netlist and parasitics at SS with the
+views' constraints, sets an ideal edge at every input, and writes the model
+and the lane's own worst paths (``view_checks``) twice: with the
+constraints' ``set_timing_derate`` (0.95 early, 1.05 late, on cells and
+nets) and after ``unset_timing_derate``. ``scripts/view_derate.py``
+compares them; it stops on a table row that it cannot read and on an own
+check without a model arc, and was seen to stop on both. On the ECO run's
+lane (``build/flow/lsp_lane/results/6_final``):
+
+.. list-table:: Model less own path, 168 setup and 168 hold checks (ps)
+   :header-rows: 1
+
+   * - session
+     - setup min / median / max
+     - hold min / median / max
+   * - with the derates
+     - -21.5 / -13.5 / -8.3
+     - -16.5 / -13.8 / -7.3
+   * - without them
+     - 0.0 / 0.0 / 0.0
+     - 0.0 / 0.0 / 0.0
+
+The model is the same file in both sessions (no setup or hold figure
+changes), and without derates it equals the lane's own paths at every
+check. ``write_timing_model`` thus writes non-derated figures, and the
+offset is the derate on the lane's internal data and clock paths. The
+views' setup and hold tables come from the own paths, which carry the
+derates. The views' delay arcs (clock to output) are written without them
+too; the top's constraints derate every cell's delays, the partitions'
+Liberty cells included, so the top counts the same 5% on those arcs (a
+probe in ``sta`` outside make, on the ECO run's top with the lane's slow
+view: the arc from ``u_lane0/clk`` to ``u_lane0/lb_rd_data[76]`` reads
+371.7 ps with the derates and 354.0 ps after ``unset_timing_derate``, 1.05
+times), and
+flat timing, which times the partitions' own cells, agrees with the top's
+sign-off within 1.4 ps on the worst hold (``runs/flat-timing.rst``).
 
 Fix (commit fec6f18, moved to ``flow/scripts/view_model.tcl`` in 578f6c2)
 ------------------------------------------------------------------------

@@ -103,9 +103,12 @@ Open items:
 - The thinnest hold is at a pixel port: +6.5 ps in flat timing and +7.9 ps
   in the top's sign-off (`pix3_data[37]` into `u_lane3`, at FF), and +2.0 ps
   by the ECO's own extraction.
-- The partitions' views take their values from the partitions' own paths,
-  because OpenSTA's `write_timing_model` gave figures 7 to 27 ps optimistic
-  at every input; its cause was not found (`runs/views.rst`).
+- The partitions' views take their setup and hold values from the
+  partitions' own paths, because OpenSTA's `write_timing_model` does not
+  apply `set_timing_derate`: its figures sat 7 to 27 ps optimistic at every
+  input, and with the derates unset they equal the own paths exactly
+  (`make view-derate`, `runs/views.rst`). The views' delay arcs are written
+  without the derate as well, and the top's constraints derate them.
 - Lanes 0 and 1 are clocked 46.9 ps after the other partitions, because their
   scan inputs cross the strip within the nominal 200 ps func budget of a scan
   port; their scan outputs then have that much less.
@@ -183,6 +186,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout and Python 3.
 | `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; 4 h 45 min in the release run; the ECO run took about 5 h 35 min to the end of the top's ECO beside other runs and with one restart, and 63 minutes from there for the three sign-offs, the own checks, flat timing and the summed drop |
 | `make view-tables-test` | `flow/scripts/view_tables.py`, which joins the views' tables, on small models: one good join and ten bad inputs that must stop it |
 | `make view-slew` | setup slack of one partition input (`VIEW_PORT`) at 0 to 300 ps of slew at its pin, the partition alone at SS |
+| `make view-derate` | `write_timing_model`'s setup and hold figures against the partition's own paths, with the constraints' derates and without them (`VIEW_LEVEL`, at SS); prints figures, no verdict |
 | `make pictures` | layout pictures of the routed levels into `runs/pictures/` |
 | `make fit-eco-vt` | optional ECO: LVT cells on failing setup paths of a routed level to SLVT |
 | `make designs` | writes `designs/*.json` from `rtl/` and `tb/runs.txt` |
