@@ -380,8 +380,9 @@ build gives SIGNOFF PASS at ``lsp_lane``, ``lsp_fit`` and ``lsp_top`` with
 each partition's own netlist and parasitics (setup +8.1 ps at SS, hold
 +6.5 ps at FF, ``runs/flat-timing.rst``), scan shift, four-state reset,
 read latency, the floorplan, scan and SLVT check and the summed drop. The
-top's drc check judged 219 of its 1,095 windows, which the sign-off tool
-draws. The release run's top sign-off rested on views that ignored the slew
+drc check runs the kit's deck on windows that the sign-off tool draws (the
+top's 219 of 1,095); three draws passed at each level, and no run covered
+every window. The release run's top sign-off rested on views that ignored the slew
 at the partition pins (``runs/views.rst``); the views are now tables on the
 pin's slew, valued from the partitions' own paths, and the block's own
 timing models for the chip are written the same way. The status table of

@@ -104,12 +104,44 @@ models were written one session a corner, as listed::
 
 These slacks are the model-writing sessions' own, with the SDC's driving
 cells left out (305 ``set_driving_cell`` lines) as the views need, so they
-differ from sign-off's. The figures of ``runs/signoff.csv`` are written by these three
+differ from sign-off's.
+
+The figures of ``runs/signoff.csv`` are written by these three
 sign-off runs with ``--record``; the top's rows changed from the release
 run's (setup +7.3 to +19.5 ps, hold +9.0 to +7.9 ps, cell area 2285.8 to
 2343.3 um2; the release run's ECO and this one repaired different nets,
 and this one adds 116 BUFx4 beside partition outputs), and the
 partitions' rows are unchanged.
+
+``signoff run --release`` then ran at each level on the same databases,
+each with its own ``--out`` (the lane and the top from 13:34, the fit
+engine from 13:42, beside ``make handoff`` and the CI trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - ended (UTC)
+   * - ``lsp_lane``
+     - SIGNOFF PASS, 29 passed; ``record`` 16 of 16 against ``runs/signoff.csv``
+     - 13:47
+   * - ``lsp_fit``
+     - SIGNOFF PASS, 30 passed; ``record`` 16 of 16
+     - 14:06
+   * - ``lsp_top``
+     - SIGNOFF PASS, 30 passed; ``record`` 16 of 16
+     - 14:15
+
+Sign-off's drc check runs the kit's deck on a draw of windows (lane 37 of
+182, fit engine 42 of 208, top 219 of 1,095). Two further draws ran on the
+same GDS with ``signoff run --only drc --seed 2`` and ``--seed 3``, each
+with its own ``--out``, from 14:08 (partitions) and 14:24 (top) to 15:00:
+every one passed (lane 616 and 656 s, fit engine 998 and 954 s, top 2,135
+and 2,182 s). Their unjudged markers in the rules that stock blocks break
+differ from draw to draw (top 183,050 and 184,594 against 185,423), so the
+windows differ; how many windows the three draws cover together was not
+counted.
 
 The top's sign-off, as printed by the run (notes shortened to those on
 the judged items)::
@@ -164,7 +196,8 @@ survivor for the last bank, and the report does not name the bank, so it
 may be another one that no run shows. No test was added for either.
 
 The drc check judged 219 of the top's 1,095 windows, which signoff draws;
-the other windows were not run in this run. The rtl check rests four of
+two further draws passed as well (above), and no run covered every window.
+The rtl check rests four of
 its 9,501 compare points, all in the ring root's accumulator, on 20,000
 random cycles rather than a proof; it passes on them.
 

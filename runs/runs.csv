@@ -57,4 +57,8 @@ eco-run-top,414e5da,lsp_top,signoff (routed; repair ECO one round),19.5,0.0,7.9,
 eco-run-flat,414e5da,all,flat timing (func and shift; SS and FF),8.1,0.0,6.5,,,,,make signoff; PASS; setup +8.1 inside u_fit; shift SS +167.4; hold +6.5 at pix3_data[37] into u_lane3; 393 s
 eco-run-ir-sum,414e5da,all,summed static drop per partition and rail,,,,,,,,make signoff; PASS; at most 1.29% VDD (u_lane0) and 1.14% VSS (u_lane2)
 eco-run-handoff,414e5da,all,make handoff on the ECO run's databases and sign-off runs,,,,,,,,PASS; 31 files; 902 s; top models written one session a corner
+eco-run-lane-release,414e5da,lsp_lane,signoff --release (own --out),32.4,0.0,14.1,0,0,15266.7,21569,SIGNOFF PASS 29 passed; record 16 of 16 against runs/signoff.csv
+eco-run-fit-release,414e5da,lsp_fit,signoff --release (own --out),8.1,0.0,6.7,0,0,17915.3,58078,SIGNOFF PASS 30 passed; record 16 of 16
+eco-run-top-release,414e5da,lsp_top,signoff --release (own --out),19.5,0.0,7.9,0,0,102336.2,14358,SIGNOFF PASS 30 passed; record 16 of 16; release 1.1
 view-derate-lane,3770a32,lsp_lane,make view-derate on the ECO run's lane (SS),,,,,,,,write_timing_model less own paths: with derates setup -21.5 to -8.3 (median -13.5) hold -16.5 to -7.3 (median -13.8); without derates 0.0 at all 336 checks; the model file is the same in both sessions
+eco-run-drc-seeds,414e5da,all,signoff --only drc --seed 2 and --seed 3 on the ECO run's GDS (own --out),,,,,0,,,PASS at every level in both draws; lane 37 of 182 windows; fit 42 of 208; top 219 of 1095 (2135 and 2182 s)

@@ -96,7 +96,7 @@ flat timing, which times the partitions' own cells, agrees with the top's
 sign-off within 1.4 ps on the worst hold (``runs/flat-timing.rst``).
 
 Fix (commit fec6f18, moved to ``flow/scripts/view_model.tcl`` in 578f6c2)
-------------------------------------------------------------------------
+-------------------------------------------------------------------------
 
 Each corner's view is now written as follows, in its own OpenROAD session:
 

@@ -43,7 +43,7 @@ The runs behind the design's history:
 - **Release run** (`runs/release-run.rst`, commits cf863fe and 3404568):
   every level gave SIGNOFF PASS and `--release` PASS, and flat timing missed
   setup by 42.6 ps at SS in func on `scan_in[1]` to the head of lane 0's
-  scan chain. Release 1.0 is made from it (`doc/release.rst`).
+  scan chain. Release 1.0 is made from it (`doc/release-1.0.rst`).
 - **Views run** (`runs/signoff-run.rst`): it found the cause of that miss in
   the partitions' Liberty views (`runs/views.rst`), whose setup and hold
   figures ignored the slew at the pin and sat 7 to 27 ps optimistic against
@@ -62,8 +62,10 @@ The runs behind the design's history:
   top's ECO ended after one round with 116 partition-output buffers and 492
   new or resized cells, the netlist and parasitics of trial G byte for byte.
 
-No release has been made from the ECO run (`signoff run --release` was not
-run on it). RTL freeze is declared as of commit bd697c7 and the outline is
+Release 1.1 (`doc/release.rst`) is made from the ECO run: `signoff run
+--release` on its databases, each level with its own `--out`, gives SIGNOFF
+PASS at `lsp_lane` (29 passed), `lsp_fit` (30) and `lsp_top` (30), its
+`record` check matching `runs/signoff.csv`. RTL freeze is declared as of commit bd697c7 and the outline is
 frozen (`doc/plan.rst`, RTL freeze).
 
 | target | specification | measured | from |
@@ -84,11 +86,12 @@ frozen (`doc/plan.rst`, RTL freeze).
 | outline | 5:1 strip at 54% and 52%, channels at most 12 um | 722.736 x 144.18 um (5.01:1), channels 11.988 um, 4 south rows for the pixel-port buffers | `doc/plan.rst`, `signoff run` |
 | static IR drop | 2% per rail (0.5% per partition, 1.5% top) | lane 0.22%, fit 0.17%; top 1.07% (VDD) and 0.93% (VSS); summed per partition and rail at most 1.29% (VDD, lane 0) and 1.14% (VSS, lane 2) | `signoff run`, `make ir-sum`, ECO run (`runs/ir.rst`) |
 | power | (no limit) | 149.9 mW in the workload at TT, of which 148.2 mW in the partitions | `signoff run`, top, ECO run |
-| DRC, LVS | clean | every level passes; the kit's deck ran on the windows that sign-off draws (219 of the top's 1,095) and finds no marker beyond the rules that stock blocks break | `signoff run`, ECO run |
+| DRC, LVS | clean | every level passes; the kit's deck runs on the windows that sign-off draws (lane 37 of 182, fit 42 of 208, top 219 of 1,095) and finds no marker beyond the rules that stock blocks break, in the default draw and two more (`--seed 2`, `--seed 3`) | `signoff run`, ECO run (`runs/eco-run.rst`) |
 
 Open items:
-- The top's drc check runs the kit's deck on the windows that sign-off
-  draws (219 of 1,095 in the ECO run); the other windows were not run.
+- The drc check runs the kit's deck on the windows that sign-off draws
+  (top 219 of 1,095); three draws passed at each level in the ECO run, and
+  no run covered every window.
 - The top's rtl check rests 4 of its 9,501 compare points (in the ring
   root's accumulator) on 20,000 random cycles, not a proof.
 - Each ECO round routes the whole top again (52 to 62 minutes on 8 threads
