@@ -37,7 +37,8 @@ own checks, flat timing and the summed drop.
        synthesized cells, 29.8 mW; the same figures as the views run's
    * - ``lsp_top`` synthesis to routed ``6_final``
      - 10:52
-     - global route 09:55, detailed route 10:49 with 0 violations;
+     - global route 09:55 with no overflow on any layer (M2 25.0%, M4
+       27.3% used), detailed route 10:49 with 0 violations;
        ``4_cts.odb`` equals trial D's byte for byte, ``6_final.v`` and
        ``6_final.spef`` equal trial D's but for the SPEF's date line
    * - top ECO, round 1 repair

@@ -241,3 +241,10 @@ that failed on the first routed top passes there.
    * - ``drc``
      - 4 markers of M6.AUX.3
      - pass
+
+The release run's top sign-off rests on partition views that are now known
+to be optimistic (``runs/views.rst``). The ECO run (``runs/eco-run.rst``)
+built the top again with the corrected views and the reworked repair ECO,
+and its sign-off passes each of these checks as well (hold +7.9 ps at FF,
+setup +19.5 ps at SS, static drop 1.07% on VDD, summed at most 1.29%), with
+flat timing passing (``runs/flat-timing.rst``).
