@@ -39,6 +39,8 @@ check lane-early signoff run signoff/lsp_lane.toml --early build/flow/lsp_lane/r
 check top-synth make top-synth-ci
 check top-early signoff run signoff/lsp_top.toml --early build/flow/lsp_top/results/1_synth.v --out build/ci/so-top-early
 check fit-floorplan-check make fit-check-gplace
+check mutant-proof-test make mutant-proof-test
+check mutant-proof-10 make mutant-proof-10
 
 echo
 if ((failed > 0)); then
