@@ -140,7 +140,10 @@ Known misses and weaknesses
   ``DROP_LINES``), are listed in ``runs/mutants.rst``; the lane's overrun
   expiry is not reached by any run either. Two of the top's survivors in
   the release run are argued, not proved, to be invisible at the ports
-  (``runs/eco-run.rst``).
+  (``runs/eco-run.rst``). After the release, one of them (survivor 10, the
+  fit scheduler's ``left`` reset value) was proved to change no output of
+  its unit; the other has no verdict (``runs/mutants.rst``, Proofs of
+  survivors). Neither changes the released design.
 - The SRAMs are the kit's typical-only models with an empty layout, so every
   figure through an SRAM is an estimate, and the chip must time the block
   again with the real memories (``doc/integration.rst``, Models and

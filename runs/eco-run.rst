@@ -189,12 +189,14 @@ the judged items)::
 Of the three mutant survivors, the gain SRAM's enable held at 1 is one
 that no port can show (``runs/mutants.rst``). Survivor 10 makes the reset
 value of the scheduler's pair count ``left`` 8 instead of 0; ``left`` is
-loaded at the start of every window before an issue reads it, the same
-argument as for the reset values listed in ``runs/mutants.rst``, and an
-argument, not a proof. Survivor 104 holds the beat compare of one bank of
-the ring node's write-data load at 1; ``runs/mutants.rst`` lists that
-survivor for the last bank, and the report does not name the bank, so it
-may be another one that no run shows. No test was added for either.
+loaded at the start of every window before an issue reads it, and ``make
+mutant-proof-10`` later proved that no output of the scheduler changes
+(``runs/mutants.rst``, Proofs of survivors). Survivor 104 holds the beat
+compare of the ring node's write-data load at 1 for bank 7
+(``acc_wdata[127:112]``, named by the draw's mutated netlist, from a
+mutants-only run at the same sources), the survivor that
+``runs/mutants.rst`` lists as one that no port can show; its proof had no
+verdict. No test was added for either.
 
 The drc check judged 219 of the top's 1,095 windows, which signoff draws;
 two further draws passed as well (above), and no run covered every window.

@@ -69,3 +69,59 @@ Survivors that no port can show
 
 The seed-3 control survivors of the fit engine (ring node, back end, window
 and register unit) were not analysed; that draw passes at 15 of 20.
+
+Proofs of survivors
+-------------------
+
+``make mutant-proof`` runs ``scripts/mutant_proof/run.sh``, which writes two
+copies of one RTL unit, the second with the survivor's change made in its
+text, and asks SymbiYosys (``abc pdr``, unbounded, from a start of zeros)
+whether any output of the unit can differ under any inputs. A proof at the
+unit's outputs covers every level that holds the unit. ``make
+mutant-proof-test`` runs the same script on two changes that are visible,
+and passes only if each ends in a counterexample; an error or a time-out
+fails both targets. Both are in ``make ci`` but for survivor 104's proof
+(below). The figures come from commit 8bd30c9 on 15 cores beside a
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change
+     - result
+   * - survivor 10 of the top's default draw
+     - ``rtl/lsp_fit_scheduler.sv``: reset value of ``left`` 8 (bit 3 of
+       ``7'd0`` inverted)
+     - proved: every output of the scheduler equal, 147 s
+   * - ``bad`` (test)
+     - ``left`` counted down by 2
+     - counterexample at step 5 (``done`` and ``start``)
+   * - survivor 104 of the top's default draw
+     - ``rtl/lsp_ring_node.sv``, lane parameters: write-data bank 7
+       (``acc_wdata[127:112]``) loaded on every data beat
+     - no verdict in 15 minutes (``make mutant-proof-104`` fails); see below
+   * - ``bad104`` (test)
+     - the same for bank 6
+     - counterexample at ``acc_wdata[111:0]`` (step 10 to 21 between runs)
+
+Survivor 104 is bank 7: in the draw's mutated netlist its compare is
+``== 4'h8`` on the load of ``wdata[127:112]``, the bank listed above as one
+that no port can show. Its miter (``scripts/mutant_proof/node_miter.sv``)
+asks for every node output equal, and for bank 7 equal whenever a table
+write or fill is presented, since the lane writes ``acc_wdata`` only into its
+dark and gain SRAMs at a grant, which needs ``acc_valid`` (``table_request``)
+and a table access, and reads only ``acc_wdata[15:0]`` into its registers.
+That last step is read from ``rtl/lsp_lane.sv``, ``rtl/lsp_lane_regs.sv``
+and ``rtl/lsp_lane_calib.sv``, not proved.
+
+With free clocks and resets the solver found counterexamples, each outside
+the specification: a ring reset that no ``clk`` edge samples leaves the core
+half presenting a table write while the next frame's beats load the write
+data (the unchanged node then presents a mix of two frames too), and a core
+reset with ``clk`` stopped does the same. The miter therefore assumes, more
+weakly than the specification, that ``clk`` rises at least twice per
+``ring_clk`` period and that each reset lasts at least four edges of each
+clock. Under those assumptions the proof did not finish within 15 minutes
+(two attempts); a 2-hour attempt is recorded in ``runs/runs.csv``. Survivor
+104 therefore stays an argued survivor.

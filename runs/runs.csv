@@ -62,3 +62,7 @@ eco-run-fit-release,414e5da,lsp_fit,signoff --release (own --out),8.1,0.0,6.7,0,
 eco-run-top-release,414e5da,lsp_top,signoff --release (own --out),19.5,0.0,7.9,0,0,102336.2,14358,SIGNOFF PASS 30 passed; record 16 of 16; release 1.1
 view-derate-lane,3770a32,lsp_lane,make view-derate on the ECO run's lane (SS),,,,,,,,write_timing_model less own paths: with derates setup -21.5 to -8.3 (median -13.5) hold -16.5 to -7.3 (median -13.8); without derates 0.0 at all 336 checks; the model file is the same in both sessions
 eco-run-drc-seeds,414e5da,all,signoff --only drc --seed 2 and --seed 3 on the ECO run's GDS (own --out),,,,,0,,,PASS at every level in both draws; lane 37 of 182 windows; fit 42 of 208; top 219 of 1095 (2135 and 2182 s)
+mutant-proof-10,8bd30c9,lsp_fit,make mutant-proof-10 (sby abc pdr),,,,,,,,survivor 10 (fit scheduler 'left' reset value 8): proved; every scheduler output equal; 147 s
+mutant-proof-test,8bd30c9,all,make mutant-proof-test (sby abc pdr),,,,,,,,bad (left counted down by 2): counterexample at step 5; bad104 (node bank 6 loaded on every beat): counterexample (step 10 to 21 between runs)
+mutant-proof-104-free,8bd30c9,lsp_lane,scripts/mutant_proof/run.sh survivor104 with free clocks and resets,,,,,,,,counterexamples outside the specification: a ring reset that no clk edge samples (step 38); a core reset with clk stopped (step 38)
+mutant-proof-104,8bd30c9,lsp_lane,make mutant-proof-104 (sby abc pdr; clk at least 2 rises a ring_clk period; resets at least 4 edges of each clock),,,,,,,,no verdict: time-out at 900 s (two attempts); a 7200 s attempt is running

@@ -132,10 +132,14 @@ Open items:
 - Known weak tests: the dropped-line counter's saturation (65,535 lines) and
   the overrun expiry are not reached by any run, and several mutants are
   equivalent at the top's ports (`runs/mutants.rst`). The top's default
-  draw in the ECO run leaves three survivors, two of them (the reset value
-  of the fit scheduler's `left`, one bank of the ring node's write-data
-  load) argued but not proved to be invisible at the ports, with no test
-  (`runs/eco-run.rst`).
+  draw in the ECO run leaves three survivors. The reset value of the fit
+  scheduler's `left` (survivor 10) is proved to change no output of the
+  scheduler (`make mutant-proof-10`). The lane node's write-data bank 7
+  loaded on every beat (survivor 104) is argued to be invisible, and its
+  proof gives no verdict in 15 minutes (`make mutant-proof-104` fails);
+  with free clocks and resets it has counterexamples, all outside the
+  specified clocks and reset lengths (`runs/mutants.rst`, Proofs of
+  survivors).
 - The fit engine is 44,246 logic cells at `PIXELS_PER_CYCLE` = 4 against an
   estimate of 27,000; at 8 it was about 67,800.
 - The SRAMs are the kit's typical-only models with an empty layout, so every
@@ -152,7 +156,7 @@ Open items:
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration and our own Tcl hooks per level |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration per level |
-| `scripts/` | our own checks (floorplan and scan targets, scan shift, netlist simulations, flat timing, summed IR drop, landing checks), the hand-off, the pin plan, the grid sizing and the generator of `designs/*.json` |
+| `scripts/` | our own checks (floorplan and scan targets, scan shift, netlist simulations, flat timing, summed IR drop, mutant survivors' proofs, landing checks), the hand-off, the pin plan, the grid sizing and the generator of `designs/*.json` |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `doc/` | plan, interface, integration notes and review table |
 
@@ -160,7 +164,8 @@ Open items:
 
 The build needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys,
-OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout and Python 3.11. Nothing is copied from the kit.
+OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys
+(`sby`, with `yosys-abc` and Z3) and Python 3.11. Nothing is copied from the kit.
 
 `build/` holds every generated result. It may be a link to a cache folder.
 
@@ -168,7 +173,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the view-table join's test, `signoff lock`, bench, coverage and mutants, the fit engine's flow through global placement with `signoff --early` and the floorplan check, and `signoff --early` on the synthesized lane and top; ends with `ci: N passed, N failed` |
+| `make ci` | the test command: model tests, the view-table join's test, `signoff lock`, bench, coverage and mutants, the fit engine's flow through global placement with `signoff --early` and the floorplan check, `signoff --early` on the synthesized lane and top, and the mutant proofs' test and survivor 10's proof; ends with `ci: N passed, N failed` |
 | `make model-check` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
@@ -187,6 +192,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout and Python 3.
 | `make pin-plan` | the pin plan in `doc/integration.rst` from the routed top |
 | `make block-picture` | the block picture `runs/pictures/lsp_top_block.png` from the routed databases |
 | `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; 4 h 45 min in the release run; the ECO run took about 5 h 35 min to the end of the top's ECO beside other runs and with one restart, and 63 minutes from there for the three sign-offs, the own checks, flat timing and the summed drop |
+| `make mutant-proof` | unbounded proofs (SymbiYosys, `abc pdr`) that a mutant survivor's change leaves its unit's outputs equal: `mutant-proof-10` (fit scheduler, proved), `mutant-proof-104` (lane ring node, no verdict in 15 minutes); `make mutant-proof-test` passes only if two visible changes end in counterexamples |
 | `make view-tables-test` | `flow/scripts/view_tables.py`, which joins the views' tables, on small models: one good join and ten bad inputs that must stop it |
 | `make view-slew` | setup slack of one partition input (`VIEW_PORT`) at 0 to 300 ps of slew at its pin, the partition alone at SS |
 | `make view-derate` | `write_timing_model`'s setup and hold figures against the partition's own paths, with the constraints' derates and without them (`VIEW_LEVEL`, at SS); prints figures, no verdict |
