@@ -142,7 +142,9 @@ Known misses and weaknesses
   the release run are argued, not proved, to be invisible at the ports
   (``runs/eco-run.rst``). After the release, one of them (survivor 10, the
   fit scheduler's ``left`` reset value) was proved to change no output of
-  its unit; the other has no verdict (``runs/mutants.rst``, Proofs of
+  its unit, and the other (survivor 104, a lane node's write-data bank) to
+  leave its node's outputs equal whenever a table write is presented, under
+  the specified clocks and reset lengths (``runs/mutants.rst``, Proofs of
   survivors). Neither changes the released design.
 - The SRAMs are the kit's typical-only models with an empty layout, so every
   figure through an SRAM is an estimate, and the chip must time the block

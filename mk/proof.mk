@@ -9,8 +9,9 @@ mutant-proof: mutant-proof-10 mutant-proof-104
 mutant-proof-10:
 	scripts/mutant_proof/run.sh survivor10
 
+# about an hour on one core (abc pdr), so not in make ci
 mutant-proof-104:
-	scripts/mutant_proof/run.sh survivor104
+	PROOF_TIMEOUT=7200 scripts/mutant_proof/run.sh survivor104
 
 mutant-proof-test:
 	@for c in bad bad104; do \

@@ -195,8 +195,10 @@ mutant-proof-10`` later proved that no output of the scheduler changes
 compare of the ring node's write-data load at 1 for bank 7
 (``acc_wdata[127:112]``, named by the draw's mutated netlist, from a
 mutants-only run at the same sources), the survivor that
-``runs/mutants.rst`` lists as one that no port can show; its proof had no
-verdict. No test was added for either.
+``runs/mutants.rst`` lists as one that no port can show; ``make
+mutant-proof-104`` later proved it invisible at the node's outputs
+whenever a table write is presented, under the specified clocks and reset
+lengths. No test was added for either.
 
 The drc check judged 219 of the top's 1,095 windows, which signoff draws;
 two further draws passed as well (above), and no run covered every window.

@@ -46,7 +46,8 @@ Survivors that no port can show
 - Gain SRAM enable held at 1: the extra reads happen only while ``write`` is
   low, and the read data is taken only in the cycle after a real read.
 - Lane node loading ``wdata[127:112]`` on every data beat: a write runs only
-  for a frame of exactly 9 beats, and beat 8 is then the last one loaded.
+  for a frame of exactly 9 beats, and beat 8 is then the last one loaded
+  (proved at the node, below).
 - Lane 3's ``acc_rdata`` bit 90 forced on register and write accesses: the
   bit reaches the ring only in a table-word read, whose own SRAM word reloads
   the hold register first.
@@ -80,8 +81,9 @@ whether any output of the unit can differ under any inputs. A proof at the
 unit's outputs covers every level that holds the unit. ``make
 mutant-proof-test`` runs the same script on two changes that are visible,
 and passes only if each ends in a counterexample; an error or a time-out
-fails both targets. Both are in ``make ci`` but for survivor 104's proof
-(below). The figures come from commit 8bd30c9 on 15 cores beside a
+fails both targets. Both are in ``make ci`` but for survivor 104's proof,
+which takes about an hour (``make mutant-proof-104``, with a 2-hour
+time-out). The figures come from commit 8bd30c9 on 15 cores beside a
 ``make signoff``.
 
 .. list-table::
@@ -100,7 +102,8 @@ fails both targets. Both are in ``make ci`` but for survivor 104's proof
    * - survivor 104 of the top's default draw
      - ``rtl/lsp_ring_node.sv``, lane parameters: write-data bank 7
        (``acc_wdata[127:112]``) loaded on every data beat
-     - no verdict in 15 minutes (``make mutant-proof-104`` fails); see below
+     - proved under the clock and reset assumptions below, 3,655 s; no
+       verdict within 15 minutes (two attempts)
    * - ``bad104`` (test)
      - the same for bank 6
      - counterexample at ``acc_wdata[111:0]`` (step 10 to 21 between runs)
@@ -113,7 +116,8 @@ write or fill is presented, since the lane writes ``acc_wdata`` only into its
 dark and gain SRAMs at a grant, which needs ``acc_valid`` (``table_request``)
 and a table access, and reads only ``acc_wdata[15:0]`` into its registers.
 That last step is read from ``rtl/lsp_lane.sv``, ``rtl/lsp_lane_regs.sv``
-and ``rtl/lsp_lane_calib.sv``, not proved.
+and ``rtl/lsp_lane_calib.sv``, not proved, so the survivor's invisibility at
+the lane's ports rests on the proof at the node and that reading.
 
 With free clocks and resets the solver found counterexamples, each outside
 the specification: a ring reset that no ``clk`` edge samples leaves the core
@@ -123,5 +127,5 @@ reset with ``clk`` stopped does the same. The miter therefore assumes, more
 weakly than the specification, that ``clk`` rises at least twice per
 ``ring_clk`` period and that each reset lasts at least four edges of each
 clock. Under those assumptions the proof did not finish within 15 minutes
-(two attempts); a 2-hour attempt is recorded in ``runs/runs.csv``. Survivor
-104 therefore stays an argued survivor.
+(two attempts), and passed in 3,655 s with a 2-hour time-out, on the same
+script and miter (comments aside) as commit 8bd30c9.

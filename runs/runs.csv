@@ -65,4 +65,4 @@ eco-run-drc-seeds,414e5da,all,signoff --only drc --seed 2 and --seed 3 on the EC
 mutant-proof-10,8bd30c9,lsp_fit,make mutant-proof-10 (sby abc pdr),,,,,,,,survivor 10 (fit scheduler 'left' reset value 8): proved; every scheduler output equal; 147 s
 mutant-proof-test,8bd30c9,all,make mutant-proof-test (sby abc pdr),,,,,,,,bad (left counted down by 2): counterexample at step 5; bad104 (node bank 6 loaded on every beat): counterexample (step 10 to 21 between runs)
 mutant-proof-104-free,8bd30c9,lsp_lane,scripts/mutant_proof/run.sh survivor104 with free clocks and resets,,,,,,,,counterexamples outside the specification: a ring reset that no clk edge samples (step 38); a core reset with clk stopped (step 38)
-mutant-proof-104,8bd30c9,lsp_lane,make mutant-proof-104 (sby abc pdr; clk at least 2 rises a ring_clk period; resets at least 4 edges of each clock),,,,,,,,no verdict: time-out at 900 s (two attempts); a 7200 s attempt is running
+mutant-proof-104,8bd30c9,lsp_lane,make mutant-proof-104 (sby abc pdr; clk at least 2 rises a ring_clk period; resets at least 4 edges of each clock),,,,,,,,proved in 3655 s with a 7200 s time-out; at 900 s no verdict (two attempts)

@@ -135,11 +135,12 @@ Open items:
   draw in the ECO run leaves three survivors. The reset value of the fit
   scheduler's `left` (survivor 10) is proved to change no output of the
   scheduler (`make mutant-proof-10`). The lane node's write-data bank 7
-  loaded on every beat (survivor 104) is argued to be invisible, and its
-  proof gives no verdict in 15 minutes (`make mutant-proof-104` fails);
-  with free clocks and resets it has counterexamples, all outside the
-  specified clocks and reset lengths (`runs/mutants.rst`, Proofs of
-  survivors).
+  loaded on every beat (survivor 104) is proved to leave the node's outputs
+  equal whenever a table write is presented (`make mutant-proof-104`,
+  3,655 s), under clocks and reset lengths weaker than the specified ones;
+  with free clocks and resets it has counterexamples. That the lane uses
+  the bank only then is read from the RTL, not proved (`runs/mutants.rst`,
+  Proofs of survivors).
 - The fit engine is 44,246 logic cells at `PIXELS_PER_CYCLE` = 4 against an
   estimate of 27,000; at 8 it was about 67,800.
 - The SRAMs are the kit's typical-only models with an empty layout, so every
@@ -192,7 +193,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys
 | `make pin-plan` | the pin plan in `doc/integration.rst` from the routed top |
 | `make block-picture` | the block picture `runs/pictures/lsp_top_block.png` from the routed databases |
 | `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; 4 h 45 min in the release run; the ECO run took about 5 h 35 min to the end of the top's ECO beside other runs and with one restart, and 63 minutes from there for the three sign-offs, the own checks, flat timing and the summed drop |
-| `make mutant-proof` | unbounded proofs (SymbiYosys, `abc pdr`) that a mutant survivor's change leaves its unit's outputs equal: `mutant-proof-10` (fit scheduler, proved), `mutant-proof-104` (lane ring node, no verdict in 15 minutes); `make mutant-proof-test` passes only if two visible changes end in counterexamples |
+| `make mutant-proof` | unbounded proofs (SymbiYosys, `abc pdr`) that a mutant survivor's change leaves its unit's outputs equal: `mutant-proof-10` (fit scheduler, 2.5 minutes), `mutant-proof-104` (lane ring node, about an hour, not in `make ci`); `make mutant-proof-test` passes only if two visible changes end in counterexamples |
 | `make view-tables-test` | `flow/scripts/view_tables.py`, which joins the views' tables, on small models: one good join and ten bad inputs that must stop it |
 | `make view-slew` | setup slack of one partition input (`VIEW_PORT`) at 0 to 300 ps of slew at its pin, the partition alone at SS |
 | `make view-derate` | `write_timing_model`'s setup and hold figures against the partition's own paths, with the constraints' derates and without them (`VIEW_LEVEL`, at SS); prints figures, no verdict |
