@@ -129,7 +129,9 @@ Known misses and weaknesses
   inside it, so the margin is not needed there (``doc/plan.rst``).
 - The partitions' output ports are driven by BUFx2 port buffers, so the
   top's ECO places 116 BUFx4 beside partition pins. Stronger port buffers
-  need a partition rebuild, which has not been done.
+  need a partition rebuild, which has not been done. (A later trial with
+  BUFx4 port buffers in the lane gave more such nets, not fewer:
+  ``runs/port-buffer-trial.rst``.)
 - Hold repair spends about 3,300 buffers in each lane and 2,800 in the top,
   mostly on scan hops (``runs/hold-buffers.rst``), and the routed
   utilization is 56.5% (lane) and 56.8% (fit engine) against the 54% and 52%

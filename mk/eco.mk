@@ -71,3 +71,12 @@ top-eco-run:
 
 # The routed top is judged as its ECO left it
 top-check-final: top-eco
+
+# Slew of the nets from partition outputs on the top before detailed routing
+# (scripts/partition_outputs.tcl), for comparing tops ahead of the ECO
+.PHONY: partition-outputs
+partition-outputs:
+	$(call flow_orfs,lsp_top) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='WC BC' \
+	  LSP_ECO_MAX_SLEW=$(LSP_ECO_MAX_SLEW) LSP_PROBE_CSV=$(FLOW_BUILD)/lsp_top/reports/partition_outputs.csv \
+	  $(if $(LSP_PROBE_DB),LSP_PROBE_DB=$(LSP_PROBE_DB)) \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/partition_outputs.tcl RUN_LOG_NAME_STEM=partition_outputs

@@ -66,3 +66,5 @@ mutant-proof-10,8bd30c9,lsp_fit,make mutant-proof-10 (sby abc pdr),,,,,,,,surviv
 mutant-proof-test,8bd30c9,all,make mutant-proof-test (sby abc pdr),,,,,,,,bad (left counted down by 2): counterexample at step 5; bad104 (node bank 6 loaded on every beat): counterexample (step 10 to 21 between runs)
 mutant-proof-104-free,8bd30c9,lsp_lane,scripts/mutant_proof/run.sh survivor104 with free clocks and resets,,,,,,,,counterexamples outside the specification: a ring reset that no clk edge samples (step 38); a core reset with clk stopped (step 38)
 mutant-proof-104,8bd30c9,lsp_lane,make mutant-proof-104 (sby abc pdr; clk at least 2 rises a ring_clk period; resets at least 4 edges of each clock),,,,,,,,proved in 3655 s with a 7200 s time-out; at 900 s no verdict (two attempts)
+rebuild-top-grt-probe,715824b,lsp_top,make partition-outputs on the rebuild run's 5_1_grt (placement parasitics WC and BC),,,,0,,,13871,925 partition-output nets; 70 over 205.1 ps (fit 17 lane0 0 lane1 6 lane2 38 lane3 9); worst 270.8 ps; placement repair 1691 buffers in 587 nets
+trial-lane-bufx4-top-grt,db83fd2,lsp_top,top to global route on a lane with BUFx4 port buffers (BUFFER_PORTS_ARGS; not committed),,,,0,,,13625,925 partition-output nets; 102 over 205.1 ps (fit 18 lane0 26 lane1 1 lane2 56 lane3 1); worst 319.4 ps; placement repair 1216 buffers in 460 nets; runs/port-buffer-trial.rst

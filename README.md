@@ -98,11 +98,12 @@ Open items:
   beside other runs). On the current top one round suffices; a change before
   it can bring a second round back, since the reroute moves the slew of
   untouched nets (99th percentile 1.11 to 1.17 times, at most 1.56).
-- The lanes' and the fit engine's output ports are driven by BUFx2 port
-  buffers, so the top's ECO puts 116 BUFx4 beside partition pins whose nets
-  would otherwise follow the capacitance of their neighbours. Stronger port
-  buffers in the partitions would make those unneeded; that is a partition
-  rebuild and has not been done.
+- The top's ECO puts 116 BUFx4 beside partition pins whose nets would read
+  over 205 ps once routed again. A trial with BUFx4 port buffers in the lane
+  in place of BUFx2 (`runs/port-buffer-trial.rst`) gave 102 such nets at the
+  top's global route against 70, because the top's placement repair then
+  inserted 475 fewer buffers and left the read buses as long wires; the
+  cause is the top's repair margin, which has not been changed.
 - The thinnest hold is at a pixel port: +6.5 ps in flat timing and +7.9 ps
   in the top's sign-off (`pix3_data[37]` into `u_lane3`, at FF), and +2.0 ps
   by the ECO's own extraction.
@@ -194,6 +195,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys
 | `make block-picture` | the block picture `runs/pictures/lsp_top_block.png` from the routed databases |
 | `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; 4 h 45 min in the release run; the ECO run took about 5 h 35 min to the end of the top's ECO beside other runs and with one restart, and 63 minutes from there for the three sign-offs, the own checks, flat timing and the summed drop |
 | `make mutant-proof` | unbounded proofs (SymbiYosys, `abc pdr`) that a mutant survivor's change leaves its unit's outputs equal: `mutant-proof-10` (fit scheduler, 2.5 minutes), `mutant-proof-104` (lane ring node, about an hour, not in `make ci`); `make mutant-proof-test` passes only if two visible changes end in counterexamples |
+| `make partition-outputs` | the worst slew of each net from a partition output on the top before detailed routing (`LSP_PROBE_DB`, default `5_1_grt.odb`, placement parasitics), the quantity by which the top's ECO buffers a partition pin; counts per partition and a CSV in `build/flow/lsp_top/reports/` |
 | `make view-tables-test` | `flow/scripts/view_tables.py`, which joins the views' tables, on small models: one good join and ten bad inputs that must stop it |
 | `make view-slew` | setup slack of one partition input (`VIEW_PORT`) at 0 to 300 ps of slew at its pin, the partition alone at SS |
 | `make view-derate` | `write_timing_model`'s setup and hold figures against the partition's own paths, with the constraints' derates and without them (`VIEW_LEVEL`, at SS); prints figures, no verdict |
