@@ -68,3 +68,6 @@ mutant-proof-104-free,8bd30c9,lsp_lane,scripts/mutant_proof/run.sh survivor104 w
 mutant-proof-104,8bd30c9,lsp_lane,make mutant-proof-104 (sby abc pdr; clk at least 2 rises a ring_clk period; resets at least 4 edges of each clock),,,,,,,,proved in 3655 s with a 7200 s time-out; at 900 s no verdict (two attempts)
 rebuild-top-grt-probe,715824b,lsp_top,make partition-outputs on the rebuild run's 5_1_grt (placement parasitics WC and BC),,,,0,,,13871,925 partition-output nets; 70 over 205.1 ps (fit 17 lane0 0 lane1 6 lane2 38 lane3 9); worst 270.8 ps; placement repair 1691 buffers in 587 nets
 trial-lane-bufx4-top-grt,db83fd2,lsp_top,top to global route on a lane with BUFx4 port buffers (BUFFER_PORTS_ARGS; not committed),,,,0,,,13625,925 partition-output nets; 102 over 205.1 ps (fit 18 lane0 26 lane1 1 lane2 56 lane3 1); worst 319.4 ps; placement repair 1216 buffers in 460 nets; runs/port-buffer-trial.rst
+rebuild-lane,715824b,lsp_lane,signoff (routed) in make signoff on an empty build on a new machine,32.4,0.0,14.1,0,0,15266.7,,SIGNOFF PASS 27 passed (lock not applicable; PASS alone); runs/signoff.csv rows equal the committed ones; runs/rebuild-run.rst
+rebuild-fit,715824b,lsp_fit,signoff (routed; setup ECO) in the same run,8.1,0.0,6.7,0,0,17915.3,,SIGNOFF PASS 29 passed; runs/signoff.csv rows equal the committed ones
+rebuild-top-grt,715824b,lsp_top,global route in the same run,,,,0,,,13871,no overflow; M2 25.00% M4 27.30% as in the ECO run
