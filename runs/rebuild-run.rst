@@ -38,7 +38,23 @@ alone afterwards and passed.
      - no overflow on any layer, M2 25.00% and M4 27.30% used, as in the
        ECO run; 13,871 cells; 70 of 925 partition-output nets over 205.1 ps
        (``make partition-outputs``)
+   * - ``lsp_top`` detailed route and GDS
+     - 21:13
+     - detailed route 21:11 with 0 violations
+   * - top ECO, round 1 repair
+     - 21:15
+     - before the ECO setup +46.7 ps at WC, hold -13.0 ps at BC, 22 slew
+       violations; 5 output ports, 116 partition outputs and 12 clock pins
+       buffered; 492 new or resized cells; estimated setup +12.5 ps and hold
+       +10.0 ps, as in the ECO run
+   * - stopped during round 1's routing
+     - 21:20
+     - the top's sign-off, the own checks, flat timing and the summed drop
+       did not run
 
 The rows that the two sign-off runs wrote into ``runs/signoff.csv`` equal
 the committed ones, figure for figure, so the partitions' sign-off figures
-of the ECO run come again from committed files on another machine.
+of the ECO run come again from committed files on another machine. The top
+followed the ECO run as far as the run went; the top's sign-off figures in
+``runs/signoff.csv`` remain those of the ECO run, and this run did not
+repeat them.

@@ -71,3 +71,5 @@ trial-lane-bufx4-top-grt,db83fd2,lsp_top,top to global route on a lane with BUFx
 rebuild-lane,715824b,lsp_lane,signoff (routed) in make signoff on an empty build on a new machine,32.4,0.0,14.1,0,0,15266.7,,SIGNOFF PASS 27 passed (lock not applicable; PASS alone); runs/signoff.csv rows equal the committed ones; runs/rebuild-run.rst
 rebuild-fit,715824b,lsp_fit,signoff (routed; setup ECO) in the same run,8.1,0.0,6.7,0,0,17915.3,,SIGNOFF PASS 29 passed; runs/signoff.csv rows equal the committed ones
 rebuild-top-grt,715824b,lsp_top,global route in the same run,,,,0,,,13871,no overflow; M2 25.00% M4 27.30% as in the ECO run
+rebuild-top-route,715824b,lsp_top,detailed route and GDS in the rebuild run,,,,0,0,,,0 router violations
+rebuild-top-eco-r1-repair,715824b,lsp_top,top ECO round 1 repair in the rebuild run (estimated),12.5,,10.0,,,,,116 partition outputs and 5 output ports and 12 clock pins buffered; 492 new or resized cells; as in the ECO run; the run was stopped in round 1's routing

@@ -61,6 +61,13 @@ The runs behind the design's history:
 - **ECO run** (`runs/eco-run.rst`): the closing `make signoff` above. The
   top's ECO ended after one round with 116 partition-output buffers and 492
   new or resized cells, the netlist and parasitics of trial G byte for byte.
+- **Rebuild run** (`runs/rebuild-run.rst`, commit 715824b): `make signoff`
+  on an empty build on a new machine. `lsp_lane` and `lsp_fit` gave SIGNOFF
+  PASS with the rows of `runs/signoff.csv` equal to the committed ones; the
+  top's global route, its detailed route (0 violations) and its ECO's first
+  repair (116 partition outputs, 492 cells, estimated +12.5 and +10.0 ps)
+  matched the ECO run's. It was stopped in the ECO's routing, before the
+  top's sign-off.
 
 Release 1.1 (`doc/release.rst`) is made from the ECO run: `signoff run
 --release` on its databases, each level with its own `--out`, gives SIGNOFF
