@@ -48,7 +48,7 @@ alone afterwards and passed.
        buffered; 492 new or resized cells; estimated setup +12.5 ps and hold
        +10.0 ps, as in the ECO run
    * - stopped during round 1's routing
-     - 21:20
+     - 21:16
      - the top's sign-off, the own checks, flat timing and the summed drop
        did not run
 
