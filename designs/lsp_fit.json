@@ -89,7 +89,8 @@
    "+test=fifo",
    "+test=result_order",
    "+test=centroid",
-   "+test=threshold"
+   "+test=threshold",
+   "+test=stamp_reuse"
   ],
   "instance": "dut.u_fit"
  },

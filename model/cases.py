@@ -85,6 +85,7 @@ class Case:
         self.triggers = []
         self.ready = []
         self.optional_lines = set()
+        self.dropped_lines = set()
         self.drops_allowed = set()
         self.tb_base = int(self.rng.integers(0, 2 ** 62)) * 4 + 3
         self.tb_step = int(self.rng.integers(1, 8))
@@ -169,7 +170,7 @@ class Case:
 
     def stimulus(self):
         return m.Stimulus(self.images, self.entries, self.triggers, self.core_resets, self.ready,
-                          self.tb_base, self.tb_step, self.optional_lines)
+                          self.tb_base, self.tb_step, self.optional_lines, self.dropped_lines)
 
     def finish(self):
         self.check_frames()
@@ -1240,6 +1241,43 @@ def threshold_case():
     return case
 
 
+def stamp_reuse_case():
+    case = Case("stamp_reuse", 120)
+    centers = {0: 800.0, 1: 1000.0, 2: 1200.0, 3: 1400.0}
+    sensors = standard_sensors(case, centers, words=0)
+    case.setup_tables(sensors, {s: [c] for s, c in centers.items()}, height_words=1)
+    for lane in range(4):
+        case.write(lane, m.WIN_LEN, 0xFFFF, ordered=False)
+    start = case.settled()
+    start += start & 1
+    images = {lane: case.image(spot_image(sensors[lane], case.rng, c, c + 0.3)) for lane, c in centers.items()}
+
+    # Each round sends a full line on all four lanes, closing together, and then a one-beat
+    # line on lane 3 in every cycle. Lane 3's window is the fourth to start, at least 384
+    # cycles after the lines end, and only then does the lane get its credit back. It keeps
+    # one of the first 64 one-beat lines, the first to close after the full line's offer,
+    # and drops the others that close in the round. Lane 3's two records therefore take
+    # their stamps after every one-beat line has opened. With 256 one-beat lines the
+    # newest stamp entry has the full line's sequence number, and with 270 to 290 one of
+    # the newest four has that of a kept line from the 11th to the 34th. Triggers come in
+    # even cycles and the second round starts in an odd one, so that the newest entry has
+    # no_trigger set in the first round and clear in the second.
+    period = 1250
+    kept = 64
+    for k, count in enumerate((256, 256, 270, 274, 278, 282, 286, 290)):
+        t = start + period * k + (1 if k == 1 else 0)
+        for lane in range(4):
+            case.line(lane, t, images[lane])
+        close = t + m.LINE_BEATS - 1
+        for j in range(1, count + 1):
+            case.line(3, close + j, images[3], beats=1)
+        case.optional_lines |= {(3, close + j) for j in range(1, kept + 1)}
+        case.dropped_lines |= {(3, close + j) for j in range(kept + 1, count)}
+        case.triggers += list(range(t - 16 + (t & 1), close + count + 16, 2))
+    case.drops_allowed.add(3)
+    return case
+
+
 CASES = {
     "workload": lambda: workload(False),
     "workload_staggered": lambda: workload(True),
@@ -1253,6 +1291,7 @@ CASES = {
     "result_order": result_order_case,
     "centroid": centroid_case,
     "threshold": threshold_case,
+    "stamp_reuse": stamp_reuse_case,
 }
 
 

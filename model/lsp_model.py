@@ -468,7 +468,7 @@ def lane_beats(entries, images):
                    images[entry.image][4 * image_beat:4 * image_beat + 4])
 
 
-def run_lane(lane, entries, images, config, intervals, choice, optional_lines=()):
+def run_lane(lane, entries, images, config, intervals, choice, optional_lines=(), dropped_lines=()):
     """Line framing, correction and centroid of one lane; returns lines and register events."""
     lines = []
     events = []
@@ -489,6 +489,9 @@ def run_lane(lane, entries, images, config, intervals, choice, optional_lines=()
     def finish(line, t, complete):
         line.close = t
         line.complete = complete
+        if (lane, line.sol) in dropped_lines:
+            events.append(Event(t, t + 8, lane, DROP_LINES, 'add', 1))
+            return
         droppable = (lane, line.sol) in optional_lines
         if droppable:
             events.append(Event(t, t + 8, lane, DROP_LINES, 'add', 1, optional=True))
@@ -563,7 +566,13 @@ def run_fit(lines, config, choice, optional_lines=()):
     return events
 
 
-def stamp_lines(lines, opened, triggers, intervals, tb_base, tb_step):
+def in_flight_at_reset(line, intervals):
+    """A line whose record a core reset may cut."""
+    asserts = [low for low, _ in intervals if low != -math.inf]
+    return any(line.sol < a + 8 and line.close + RECORD_LATENCY + 40 >= a for a in asserts)
+
+
+def stamp_lines(lines, opened, triggers, intervals, tb_base, tb_step, optional_lines=()):
     """Trigger stamp, no_trigger and the stamp FIFO of each line of one spot.
 
     opened lists every start-of-line of the spot, including lines that never closed.
@@ -586,14 +595,20 @@ def stamp_lines(lines, opened, triggers, intervals, tb_base, tb_step):
             previous = sols[index - 1] if index else start
             line.no_trigger = not any(previous < t <= line.sol for t in taken)
         # A record joins its stamp after its window has been read (W / PPC cycles
-        # at least) and within RECORD_LATENCY of its last beat. The fourth newer
-        # start-of-line overwrites the entry.
+        # at least) and within RECORD_LATENCY of its last beat. A line answered
+        # without a fit waits for its spot's earlier windows, so a record also
+        # joins after every earlier record of its spot that is sure to be made.
+        # The fourth newer start-of-line overwrites the entry.
+        before = -math.inf
         for line in group:
+            earliest = line.close + 1 + (line.width // PPC if line.complete and not line.lost else 0)
+            earliest = max(earliest, before)
+            if (line.lane, line.sol) not in optional_lines and not in_flight_at_reset(line, intervals):
+                before = earliest
             index = sols.index(line.sol)
             if index + 4 >= len(sols):
                 continue
             overwrite = sols[index + 4] + 4
-            earliest = line.close + 1 + (line.width // PPC if line.complete and not line.lost else 0)
             if overwrite < earliest:
                 line.stamp = 0
                 line.no_trigger = True
@@ -650,6 +665,7 @@ class Stimulus:
     tb_base: int
     tb_step: int
     optional_lines: set = field(default_factory=set)   # (lane, sol) of lines the lane may drop
+    dropped_lines: set = field(default_factory=set)    # (lane, sol) of lines the lane is sure to drop
 
 
 @dataclass
@@ -673,13 +689,14 @@ def run(stimulus, writes, choice=Choice(), taint=None):
     for lane in range(4):
         entries = [e for e in stimulus.entries if e.lane == lane]
         lines, lane_events, opened = run_lane(lane, entries, images, config, intervals, choice,
-                                              stimulus.optional_lines)
+                                              stimulus.optional_lines, stimulus.dropped_lines)
         if taint is not None:
             for line in lines:
                 line.tainted = taint(line)
         events += lane_events
         events += run_fit(lines, config, choice, stimulus.optional_lines)
-        stamp_lines(lines, opened, stimulus.triggers, intervals, stimulus.tb_base, stimulus.tb_step)
+        stamp_lines(lines, opened, stimulus.triggers, intervals, stimulus.tb_base, stimulus.tb_step,
+                    stimulus.optional_lines)
         all_lines += lines
     records, top_events = run_top(all_lines, stimulus, intervals)
     events += top_events
@@ -689,7 +706,6 @@ def run(stimulus, writes, choice=Choice(), taint=None):
 def run_top(lines, stimulus, intervals):
     """Output FIFO, drops and records; records in flight at a core reset are optional."""
     events = []
-    asserts = [low for low, _ in intervals if low != -math.inf]
     ready_low = ready_intervals(stimulus.ready)
     ordered = sorted(lines, key=lambda line: (line.close, line.lane))
     stored = {}
@@ -725,8 +741,7 @@ def run_top(lines, stimulus, intervals):
     for line in ordered:
         if id(line) in dropped:
             continue
-        optional = any(line.sol < a + 8 and line.close + RECORD_LATENCY + 40 >= a for a in asserts) or \
-            (line.lane, line.sol) in stimulus.optional_lines
+        optional = in_flight_at_reset(line, intervals) or (line.lane, line.sol) in stimulus.optional_lines
         beat0, mask0, beat1, mask1 = line_record(line, flagged.get(id(line), False))
         if id(line) in flagged and not flagged[id(line)]:
             mask1 &= ~(FLAG_RECORDS_DROPPED << 58)

@@ -284,6 +284,18 @@ class Lane(unittest.TestCase):
         self.assertEqual([(line.lane, line.seq) for line in lines], [(0, 0), (1, 0)])
         self.assertTrue(lines[0].close < 900)
 
+    def test_dropped_lines(self):
+        entries = [m.LineEntry(0, 300, 0)] + [m.LineEntry(0, 812 + 10 * k, 0, beats=4) for k in range(4)]
+        entries.append(m.LineEntry(0, 900, 0))
+        stim = stimulus(entries, [uniform_line()])
+        stim.dropped_lines = {(0, 822), (0, 832)}
+        outcome = m.run(stim, tables())
+        self.assertEqual([line.seq for line in outcome.lines], [0, 1, 4, 5])
+        drops = [e for e in outcome.events if e.addr == m.DROP_LINES]
+        self.assertEqual([(e.low, e.optional) for e in drops], [(832, False), (842, False)])
+        shorts = [e for e in outcome.events if e.addr == m.SHORT_COUNT]
+        self.assertEqual(len(shorts), 2)
+
     def test_tables_kept(self):
         entries = [m.LineEntry(0, 1200, 0)]
         writes = tables() + [m.CoreWrite(400, 0, 1, 3, m.pixels_word([1700] * 8))]
@@ -311,6 +323,28 @@ class Stamps(unittest.TestCase):
         lines = m.run(stimulus(entries, [uniform_line()], [990]), tables()).lines
         self.assertEqual((lines[0].stamp, lines[0].no_trigger), (0, True))
         self.assertEqual(lines[1].stamp, 1990)
+
+    def test_short_line_behind_window(self):
+        # The one-beat line at 1512 is answered after the window of the line before it,
+        # which is read until 1640 at the earliest; its entry is overwritten at 1520
+        entries = [m.LineEntry(0, 1000, 0)] + [m.LineEntry(0, 1512 + k, 0, beats=1) for k in range(6)]
+        stim = stimulus(entries, [uniform_line()], [990, 1512])
+        short = m.run(stim, tables()).lines[1]
+        self.assertEqual((short.stamp, short.no_trigger, short.stamp_certain), (0, True, True))
+        stim.optional_lines = {(0, 1000)}
+        short = m.run(stim, tables()).lines[1]
+        self.assertFalse(short.stamp_certain)
+
+    def test_sequence_reuse(self):
+        # The newest of 256 later lines has the full line's sequence number, and the full
+        # line still gets stamp 0
+        entries = [m.LineEntry(0, 1000, 0)] + [m.LineEntry(0, 1512 + k, 0, beats=1) for k in range(256)]
+        lines = m.run(stimulus(entries, [uniform_line()], range(990, 1800, 2)), tables()).lines
+        self.assertEqual([line.seq for line in lines[:2]] + [lines[-1].seq], [0, 1, 255])
+        for line in lines[:65]:
+            self.assertEqual((line.stamp, line.no_trigger, line.stamp_certain), (0, True, True))
+        self.assertFalse(lines[200].stamp_certain)
+        self.assertEqual((lines[-1].stamp, lines[-1].no_trigger, lines[-1].stamp_certain), (2766, False, True))
 
 
 class Top(unittest.TestCase):
