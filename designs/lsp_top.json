@@ -89,8 +89,7 @@
    "+test=fifo",
    "+test=result_order",
    "+test=centroid",
-   "+test=threshold",
-   "+test=stamp_reuse"
+   "+test=threshold"
   ]
  },
  "spec": "doc/interface.rst",

@@ -955,6 +955,36 @@ def errors_case():
     case.read(m.NODE_TOP, m.NO_TRIG_COUNT, not_before=end, ordered=False)
     case.write(0, m.DROP_BEATS, 0x1234, not_before=end, ordered=False)
     case.read(0, m.DROP_BEATS, not_before=end, ordered=False)
+
+    # stamp lookups after 256 or more opens
+    after = case.ring_now()
+    for lane in range(4):
+        case.write(lane, m.WIN_LEN, 0xFFFF, not_before=after, ordered=False)
+    start = case.settled()
+    start += start & 1
+
+    # Each round sends a full line on all four lanes, closing together, and then a one-beat
+    # line on lane 3 in every cycle. With the widest window on every lane, lane 3's window
+    # is the fourth to start, at least 384 cycles after the lines end, and only then does
+    # the lane get its credit back. It keeps one of the first 64 one-beat lines, the first
+    # to close after the full line's offer, and drops the others that close in the round.
+    # Lane 3's two records therefore take their stamps after every one-beat line has opened.
+    # With 256 one-beat lines the newest stamp entry has the full line's sequence number,
+    # and with 270 to 290 one of the newest four has that of a kept line from the 11th to
+    # the 34th. Triggers come in even cycles and the second round starts in an odd one, so
+    # that the newest entry has no_trigger set in the first round and clear in the second.
+    period = 1250
+    kept = 64
+    for k, count in enumerate((256, 256, 270, 274, 278, 282, 286, 290)):
+        t = start + period * k + (1 if k == 1 else 0)
+        for lane in range(4):
+            case.line(lane, t, images[lane][0])
+        close = t + m.LINE_BEATS - 1
+        for j in range(1, count + 1):
+            case.line(3, close + j, images[3][0], beats=1)
+        case.optional_lines |= {(3, close + j) for j in range(1, kept + 1)}
+        case.dropped_lines |= {(3, close + j) for j in range(kept + 1, count)}
+        case.triggers += list(range(t - 16 + (t & 1), close + count + 16, 2))
     return case
 
 
@@ -1241,43 +1271,6 @@ def threshold_case():
     return case
 
 
-def stamp_reuse_case():
-    case = Case("stamp_reuse", 120)
-    centers = {0: 800.0, 1: 1000.0, 2: 1200.0, 3: 1400.0}
-    sensors = standard_sensors(case, centers, words=0)
-    case.setup_tables(sensors, {s: [c] for s, c in centers.items()}, height_words=1)
-    for lane in range(4):
-        case.write(lane, m.WIN_LEN, 0xFFFF, ordered=False)
-    start = case.settled()
-    start += start & 1
-    images = {lane: case.image(spot_image(sensors[lane], case.rng, c, c + 0.3)) for lane, c in centers.items()}
-
-    # Each round sends a full line on all four lanes, closing together, and then a one-beat
-    # line on lane 3 in every cycle. Lane 3's window is the fourth to start, at least 384
-    # cycles after the lines end, and only then does the lane get its credit back. It keeps
-    # one of the first 64 one-beat lines, the first to close after the full line's offer,
-    # and drops the others that close in the round. Lane 3's two records therefore take
-    # their stamps after every one-beat line has opened. With 256 one-beat lines the
-    # newest stamp entry has the full line's sequence number, and with 270 to 290 one of
-    # the newest four has that of a kept line from the 11th to the 34th. Triggers come in
-    # even cycles and the second round starts in an odd one, so that the newest entry has
-    # no_trigger set in the first round and clear in the second.
-    period = 1250
-    kept = 64
-    for k, count in enumerate((256, 256, 270, 274, 278, 282, 286, 290)):
-        t = start + period * k + (1 if k == 1 else 0)
-        for lane in range(4):
-            case.line(lane, t, images[lane])
-        close = t + m.LINE_BEATS - 1
-        for j in range(1, count + 1):
-            case.line(3, close + j, images[3], beats=1)
-        case.optional_lines |= {(3, close + j) for j in range(1, kept + 1)}
-        case.dropped_lines |= {(3, close + j) for j in range(kept + 1, count)}
-        case.triggers += list(range(t - 16 + (t & 1), close + count + 16, 2))
-    case.drops_allowed.add(3)
-    return case
-
-
 CASES = {
     "workload": lambda: workload(False),
     "workload_staggered": lambda: workload(True),
@@ -1291,7 +1284,6 @@ CASES = {
     "result_order": result_order_case,
     "centroid": centroid_case,
     "threshold": threshold_case,
-    "stamp_reuse": stamp_reuse_case,
 }
 
 
