@@ -67,7 +67,6 @@ module lsp_top (
 
   logic              lookup_valid;
   logic [1:0]        lookup_spot;
-  logic [7:0]        lookup_seq;
   logic [63:0]       lookup_stamp;
   logic              lookup_no_trigger;
   logic [3:0]        fifo_level;
@@ -337,9 +336,10 @@ module lsp_top (
     .line_trig(line_trig),
     .sol_valid(sol_valid),
     .sol_seq(sol_seq),
+    .offer_valid(offer_valid),
+    .offer_seq(offer_seq),
     .lookup_valid(lookup_valid),
     .lookup_spot(lookup_spot),
-    .lookup_seq(lookup_seq),
     .lookup_stamp(lookup_stamp),
     .lookup_no_trigger(lookup_no_trigger)
   );
@@ -357,7 +357,6 @@ module lsp_top (
     .fit_res_flags(fit_res_flags),
     .lookup_valid(lookup_valid),
     .lookup_spot(lookup_spot),
-    .lookup_seq(lookup_seq),
     .lookup_stamp(lookup_stamp),
     .lookup_no_trigger(lookup_no_trigger),
     .res_data(res_data),

@@ -16,7 +16,6 @@ module lsp_top_record (
   input  logic [3:0]  fit_res_flags,
   output logic        lookup_valid,
   output logic [1:0]  lookup_spot,
-  output logic [7:0]  lookup_seq,
   input  logic [63:0] lookup_stamp,
   input  logic        lookup_no_trigger,
   output logic [63:0] res_data,
@@ -73,7 +72,6 @@ module lsp_top_record (
   // Stamp lookup
   assign lookup_valid = result_valid;
   assign lookup_spot = result_spot;
-  assign lookup_seq = result_seq;
 
   // Record beat 1
   assign record_word = {drop_pending, lookup_no_trigger, result_flags, result_spot, result_seq, result_amp, result_height};

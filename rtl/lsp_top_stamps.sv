@@ -12,9 +12,10 @@ module lsp_top_stamps (
   input  logic            line_trig,
   input  logic [3:0]      sol_valid,
   input  logic [3:0][7:0] sol_seq,
+  input  logic [3:0]      offer_valid,
+  input  logic [3:0][7:0] offer_seq,
   input  logic            lookup_valid,
   input  logic [1:0]      lookup_spot,
-  input  logic [7:0]      lookup_seq,
   output logic [63:0]     lookup_stamp,
   output logic            lookup_no_trigger
 );
@@ -30,6 +31,8 @@ module lsp_top_stamps (
   logic [3:0]       trig_seen;
   logic [3:0]       sol_valid_q;
   logic [3:0][7:0]  sol_seq_q;
+  logic [3:0]       offer_valid_q;
+  logic [3:0][7:0]  offer_seq_q;
   logic [3:0]       take;
   logic [3:0]       found;
   logic [3:0][63:0] spot_stamp;
@@ -93,6 +96,19 @@ module lsp_top_stamps (
     sol_seq_q <= sol_seq;
   end
 
+  // Offers to the fit engine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid_q <= 4'd0;
+    end else begin
+      offer_valid_q <= offer_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_seq_q <= offer_seq;
+  end
+
   // A trigger that loads the stamp in the cycle of a push counts for the next line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,8 +130,9 @@ module lsp_top_stamps (
       .push_seq(sol_seq_q[s]),
       .push_stamp(trig_stamp),
       .push_no_trigger(~trig_seen[s]),
+      .offer(offer_valid_q[s]),
+      .offer_seq(offer_seq_q[s]),
       .take(take[s]),
-      .take_seq(lookup_seq),
       .take_found(found[s]),
       .take_stamp(spot_stamp[s]),
       .take_no_trigger(spot_no_trigger[s])
