@@ -55,14 +55,25 @@ set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Resets
-# Both reset ports pass two-flop synchronizers, so they are asynchronous in
-# this mode as in func: a bound of one period each and no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+# With test_mode high both reset synchronizers are bypassed, so the reset
+# ports are synchronous test inputs here with the 2 ns of every other port.
+# Their paths end only at scan flip-flops' D pins, which capture nothing while
+# scan_en holds each scan mux on SI, so only those endpoints are false. Any
+# other endpoint stays timed.
+set_input_delay {*}$core -max 2000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$ring -max 2000 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+
+set shift_data_pins {}
+foreach flop [all_registers -edge_triggered] {
+  if {[string match SDF* [get_property $flop ref_name]]} {
+    lappend shift_data_pins {*}[get_pins -of_objects $flop -filter "lib_pin_name == D"]
+  }
+}
+if {[llength $shift_data_pins] > 0} {
+  set_false_path -from [get_ports {rst_n ring_rst_n}] -to $shift_data_pins
+}
 
 # Ring root crossings
 # The functional handshakes between clk and ring_clk keep their bound of one core

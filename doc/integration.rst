@@ -217,11 +217,15 @@ any way.
      - the ring and node registers, frames in flight, and both halves of every ring crossing
      - the configuration registers, the tables and line processing
 
-The reset pins are timed as asynchronous inputs: the path from each pin to
-its synchronizer is bounded by one period of its clock (941 ps and 20 ns) and
-has no hold check, so the chip may drive them from any source. With
-``test_mode`` high the synchronizers are bypassed, and a reset pin reaches the
-flip-flops through the two distribution registers alone.
+In functional mode the reset pins are timed as asynchronous inputs: the path
+from each pin to its synchronizer is bounded by one period of its clock
+(941 ps and 20 ns) and has no hold check, so the chip may drive them from any
+source. With ``test_mode`` high the synchronizers are bypassed, and a reset
+pin reaches the flip-flops through the two distribution registers alone. In
+shift mode the reset pins are therefore synchronous test inputs with the 2 ns
+budgets of every port. Their paths end only at D pins of scan flip-flops,
+which capture nothing while ``scan_en`` is high, so those paths are false in
+shift, and ``make scan-sim`` toggles both pins at random while it shifts.
 
 Scan
 ----

@@ -13,7 +13,8 @@ INVERTER_CELL = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 GATE_CELL = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 CLOCK_PORTS = ("clk", "ring_clk")
 SCAN_PORTS = ("scan_en", "test_mode", "scan_in", "scan_out")
-HELD_HIGH = ("rst_n", "ring_rst_n", "res_ready")
+RESET_PORTS = ("rst_n", "ring_rst_n")
+HELD_HIGH = ("res_ready",)
 
 TOKEN = re.compile(
     r"\s*(?:(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+)|(\d+)|(.))",
@@ -523,7 +524,7 @@ def trace_command(arguments):
     return 0
 
 
-# Bench wrapper: scan ports and clocks out, every other input held
+# Bench wrapper: scan ports, clocks and resets out, every other input held
 
 def write_dut(design, top, count, path):
     module = design.modules[top]
@@ -531,7 +532,7 @@ def write_dut(design, top, count, path):
     for port in module.ports:
         direction = module.directions[port]
         width = len(pin_bits(module, port))
-        if port in CLOCK_PORTS or port in SCAN_PORTS:
+        if port in CLOCK_PORTS or port in SCAN_PORTS or port in RESET_PORTS:
             connections.append(f"    .{port}({port})")
         elif direction == "input":
             value = "1" if port in HELD_HIGH else "0"
@@ -545,6 +546,8 @@ def write_dut(design, top, count, path):
         "  input  logic ring_clk,",
         "  input  logic scan_en,",
         "  input  logic test_mode,",
+        "  input  logic rst_n,",
+        "  input  logic ring_rst_n,",
         f"  input  logic [{count - 1}:0] scan_in,",
         f"  output logic [{count - 1}:0] scan_out",
         ");",

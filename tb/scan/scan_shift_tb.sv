@@ -12,6 +12,8 @@ module scan_shift_tb;
   logic ring_clk = 1'b0;
   logic scan_en = 1'b1;
   logic test_mode = 1'b1;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -20,6 +22,8 @@ module scan_shift_tb;
     .ring_clk(ring_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -82,6 +86,7 @@ module scan_shift_tb;
   endtask
 
   logic [CHAINS-1:0] next_in;
+  logic [31:0] reset_state = SEED ^ 32'h0bad_5eed;
 
   initial begin
     for (int chain = 0; chain < CHAINS; chain++)
@@ -96,6 +101,11 @@ module scan_shift_tb;
         shifted_in[chain][cycle] = state[chain][0];
       end
       scan_in = next_in;
+
+      // The reset pins toggle at random, since nothing may capture them in shift
+      reset_state = xorshift(reset_state);
+      rst_n = reset_state[3];
+      ring_rst_n = reset_state[7];
       #2;
       for (int chain = 0; chain < CHAINS; chain++)
         shifted_out[chain][cycle] = scan_out[chain];
