@@ -64,7 +64,7 @@ second reading of the plan and the requirements.
    * - R10
      - The top's logic would sit at 63% density above the fit engine, where the lane buses converge.
      - minor
-     - The top's logic sits in the band above lane 2, next to the result pins, and the band above the fit engine keeps only its top 8 rows (for the clock root).
+     - The top's logic is fenced into the band above lanes 0 and 1, next to the result pins, and the band above the fit engine keeps only its top 8 rows (for the clock root).
      - global-route congestion of the top: the ECO run's top routes globally with no overflow on any layer (``runs/eco-run.rst``), where the first full pass (``runs/first-full-pass.rst``) overflowed in the band above lanes 2 and 3
    * - R11
      - A toggle synchronizer's half could be cleared by the other domain's reset within a cycle of the toggle it had to hide.

@@ -58,7 +58,7 @@ Top-level ports
      - in
      - north
      - ``clk``
-     - trigger, one cycle high per trigger
+     - trigger; each cycle in which it is sampled high is one trigger
    * - ``res_data[63:0]``
      - out
      - north
@@ -133,7 +133,7 @@ without backpressure.
    * - beat 511 of a line
      - the line closes as complete; it is divided, offered to the fit engine and swaps the buffer halves
    * - ``sol`` beat while a line is open (fewer than 512 beats)
-     - the open line closes as short; it is offered with flag ``short`` alone (never ``lost``) and no fit, the halves do not swap, and the new line opens
+     - the open line closes as short and the new line opens. The short line is offered with flag ``short``, never ``lost``, keeps ``beats_dropped`` from its open and gets no fit. The halves do not swap.
    * - beat without ``sol`` while no line is open (a long line, or a start mid-stream)
      - the beat is discarded and counted in ``DROP_BEATS``; the next line opened carries flag ``beats_dropped``
    * - a line closes while the lane still holds an earlier line not yet offered
@@ -205,15 +205,16 @@ Time stamps
 taken in the same cycle into the trigger stamp. When a lane opens a line, the
 trigger stamp is copied into that spot's stamp FIFO (four entries) with the
 line's sequence number and a ``no_trigger`` bit, which is set when no trigger
-came since the spot's previous line opened.
+came since the spot's previous line opened, or since the core reset for the
+first line after it.
 
 Order at the ports decides. The trigger path in the top is delayed to match
 the start-of-line path through the lane, so a trigger whose pulse is sampled
 in the same cycle as a ``sol`` beat belongs to the line that this beat opens,
 and a trigger one cycle later belongs to the next line.
 
-A record takes the stamp entry of its spot with its sequence number; older
-entries of that spot are discarded. If no entry matches, ``stamp`` is zero,
+A record takes the stamp entry of its own line, and older entries of that
+spot are discarded. If that entry has been overwritten, ``stamp`` is zero,
 ``no_trigger`` is set and no entry is discarded. Triggers are ignored while
 the core logic is in reset, and a core reset clears the trigger stamp to zero. A start-of-line that finds its spot's stamp FIFO full
 overwrites the oldest entry.
@@ -222,10 +223,11 @@ Configuration ring
 ------------------
 
 The ring is 16 data bits and a valid, on ``ring_clk``. A beat with valid low
-is an idle beat. Every beat enters ``ring_in_*``, passes the nodes in turn,
-and leaves ``ring_out_*`` exactly 7 ``ring_clk`` cycles later. Each node
-registers the ring once and passes every beat, changed only where it answers a
-read.
+is an idle beat. Every beat enters ``ring_in_*`` and passes the nodes in turn.
+Each node registers the ring once and passes every beat, changed only where it
+answers a read, and the top's output register adds one more stage. A beat
+sampled on ``ring_in_*`` at ``ring_clk`` edge ``k`` is sampled on
+``ring_out_*`` at edge ``k + 7``.
 
 .. list-table:: Nodes
    :header-rows: 1
@@ -318,8 +320,12 @@ which pass unchanged.
      - the node was busy; data beats are zero
 
 Exactly one status bit is set on an error, in this order: no such space or
-address, busy, core in reset. A read with a wrong length is answered as far
-as its beats go and counted.
+address, busy, core in reset. The core checks its own register addresses, so a
+read of a space-0 address that does not exist is answered busy, or core in
+reset, when either holds. A read of a space that the node does not have is
+answered as a register read: status bit 1, one zero data beat, later beats
+unchanged. A read with a wrong length is answered as far as its beats go and
+counted.
 
 Timing rules
 ~~~~~~~~~~~~
@@ -342,7 +348,8 @@ beat at ``k+5``.
 After any reset of the ring, a node sends idle beats downstream, whatever
 arrives, until it has seen an idle beat on its own input. A frame cut by a
 reset therefore never reaches a later node, and no node parses a data beat as
-a header.
+a header. An idle beat sampled at edge ``E + 3`` (see Resets), the last edge
+of the reset, counts, so a header taken at ``E + 4`` is parsed.
 
 Node registers (space 7, every node)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +386,8 @@ Lane registers (nodes 0 to 3, space 0)
 Configuration registers are in the core domain and return to their reset
 values on a core reset. Counters of every node saturate at 65,535 unless
 marked, and a write of any value clears them. A write to a read-only register of any node is
-ignored and is not an error.
+ignored and is not an error. Register bits that a table does not list read as
+zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +436,7 @@ ignored and is not an error.
      - ``POSITION``
      - read
      - 0
-     - ``[14:0]`` newest coarse position, ``[15]`` position known (0 after a lost line)
+     - ``[14:0]`` newest coarse position, zero while ``[15]`` is 0; ``[15]`` position known (0 after a lost line)
 
 Tables: space 1 is the dark table and space 2 the gain table, each 256 words
 of 128 bits. Word ``w`` holds pixels ``8w`` to ``8w+7``, pixel ``8w+k`` in bits
@@ -533,9 +541,9 @@ and covers ``L`` beats, where ``P`` is the newest known position.
 
 The newest known position is updated when a complete line closes: its ``pos``,
 or unknown when it was lost. Short and dropped lines change nothing, and a
-core reset makes it unknown. A line uses the result of a line whose last beat
-was taken at least 24 cycles before its own ``sol`` beat, so lines sent back
-to back are centred on the line before last.
+core reset makes it unknown. A line uses the result of the newest complete
+line whose last beat was taken at least 24 cycles before its own ``sol`` beat,
+so lines sent back to back are centred on the line before last.
 
 Fit window
 ~~~~~~~~~~
@@ -666,6 +674,8 @@ Where requests meet
      - cannot be detected as data; the fit engine flags ``overrun`` on any window that cannot start within 480 cycles of its offer, and fits nothing (an offer pulsed in cycle ``o`` must start by ``o + 480``, else it is answered with ``overrun`` from ``o + 481``)
    * - trigger and ``sol`` in the same cycle
      - the trigger belongs to the line that opens
+   * - ring write of ``FREQ_LO``, ``FREQ_HI``, ``PHASE_OFS`` or a height-table word, and a window in flight
+     - a window takes ``FREQ`` and ``PHASE_OFS`` when it starts and the height word at its lookup, so a write between the line's close and its record may or may not apply to it, and the two halves of ``FREQ`` may apply separately
    * - two results finished in the same cycle
      - the back end's result goes first; the order is free between spots
    * - record and full output FIFO

@@ -352,8 +352,8 @@ output therefore carries an output delay of 659 ps and a partition input an
 input delay of 659 ps, both from the mean clock arrival at the partition's
 registers. The lane's pixel inputs come straight from the top's pins, so they
 carry the top's 376 ps plus 47 ps (5% of the period) for the short run from
-pin to partition pin. Each partition repairs hold with 10 ps of extra margin
-for flat timing. The fit engine keeps +6.7 ps after its setup ECO, and flat
+pin to partition pin. Each partition repairs hold with 18 ps of extra margin
+for flat timing, and the top with 10 ps. The fit engine keeps +6.7 ps after its setup ECO, and flat
 timing reads the same +6.7 ps inside it and +7.8 ps on its paths to the top
 (``runs/flat-timing.rst``), so the margin is not needed there and the ECO's
 figure stands.
