@@ -649,10 +649,15 @@ A height-table word holds ``base`` in ``[31:0]`` and ``slope`` in
 Latency and throughput
 ----------------------
 
-A lane offers a complete line within 24 cycles of its last line-buffer write.
-Each window's record reaches the output FIFO within 700 cycles of the line's
-last beat when the fit engine has no backlog, and one record per spot per 512
-cycles is sustained with all four lanes at full rate and full windows.
+A lane that holds its credit offers a complete line within 24 cycles of its
+last line-buffer write. A line that closes while the credit is out is held,
+and its offer follows the next ``lb_offer_done`` by three cycles. Behind a
+short line this is when the short line is answered, after the spot's earlier
+window has its result, and at most 105 cycles after the held line's last
+write. With ``res_ready`` high and no backlog in the fit engine or the output
+FIFO, beat 0 of a window's record is offered on ``res_data`` within 700
+cycles of the line's last beat. One record per spot per 512 cycles is
+sustained with all four lanes at full rate and full windows.
 
 Where requests meet
 -------------------

@@ -114,9 +114,26 @@ takes at least 512 cycles and line ``n + 2`` writes word ``w`` after ``2w``
 beats. A window reads its pair ``k`` ``2k`` cycles after its first read at 8
 pixels a cycle, so every read is safe when the first one reaches the SRAM
 within 512 cycles of the last write. The lane offers a line within 24 cycles
-of its last write, and the fit engine flags ``overrun`` on any window that
-cannot start within 480 cycles of its offer. The first read reaches the SRAM
-one cycle after the request, so the worst case is 24 + 480 + 1 = 505 cycles.
+of its last write when it holds its credit, and the fit engine flags
+``overrun`` on any window that cannot start within 480 cycles of its offer.
+The first read reaches the SRAM one cycle after the request, so the worst case
+is 24 + 480 + 1 = 505 cycles.
+
+A complete line that closes while the credit is out behind a short line is
+held until the short line is answered, which waits for the spot's earlier
+window. That earlier line was offered at least 511 cycles before the held
+line's last beat, because the short line must close after that offer and the
+held line then takes 511 more beats. Each lane has one credit and closes
+fitted lines at least 512 cycles apart, so a window waits behind at most one
+window of each other lane, 386 cycles at most. The earlier window then takes
+233 cycles to its result, and the answer and the credit's return up to 7 more,
+so the held line is offered at most 386 + 233 + 7 - 511 = 115 cycles after its
+last beat, 105 after its last write. Its own window also waits at most 386
+cycles, and its first read reaches the SRAM 6 cycles after the window starts,
+so within 105 + 386 + 6 = 497 cycles of its last write. Lines that close while it is held are dropped and do not
+swap the halves, so the next write into its half is the line after the next
+kept complete line, at least 514 cycles after its last write. Here the bound of
+three windows ahead keeps the reads in time, not the 480-cycle limit.
 
 With four lanes finishing in the same cycle and full windows, the fourth
 window starts three windows of 128 cycles after the first, about 410 cycles
