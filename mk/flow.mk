@@ -9,7 +9,7 @@ FLOW_BUILD ?= $(CURDIR)/build/flow
 # Threads for each level, fixed so that runs repeat exactly
 flow_cores_lsp_lane = 4
 flow_cores_lsp_fit = 8
-flow_cores_lsp_top = 8
+flow_cores_lsp_top = 12
 FLOW_STAGE = $(CURDIR)/flow/scripts/stage.sh
 
 # DFFHQx4 has no scan twin, and synthesis maps to LVT alone
