@@ -506,4 +506,7 @@ The RTL is frozen as of commit ``bd697c7``, and the outline above is fixed
 with it: a die of 722.736 x 144.18 um (104,204 um2, 5.01:1) with partitions
 of 130.086 x 121.5 um (lanes) and 152.28 x 121.5 um (fit engine) and channels
 of 11.988 um. From here on an RTL change needs a reason from a report, a
-review finding or a failing test, and is recorded with it.
+review finding or a failing test, and is recorded with it. The top's stamp
+lookup has changed since (commit ``efcbe5e``), because the errors case's
+stamp-reuse rounds failed on it (``runs/stamp-run.rst``). The partitions' RTL
+and the outline are as frozen.

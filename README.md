@@ -23,20 +23,25 @@ chip integration in `doc/integration.rst`, and the review table in
 
 ## Status
 
-**Closed.** One `make signoff` on an emptied `build/` in a clean clone (the
-ECO run, `runs/eco-run.rst`) gives SIGNOFF PASS at `lsp_lane` (28 passed),
-`lsp_fit` (29 passed) and `lsp_top` (29 passed), each with `--record`, and
-every own check passes: the floorplan, scan and SLVT check, scan shift
-through all 16 chains, the four-state reset simulation, the read latency of
-every lane, flat timing across all five partition instances and the summed
-static drop. `signoff/pending` is empty. `make handoff` on the run's
-databases and sign-off runs writes the 31 files of the hand-off views
-(PASS, 902 s). The figures below are from that
-run: its flow stages were built at commits b97e703 and bd34966 (the top's
-ECO repair step), and its sign-offs and own checks ran at commit 414e5da,
-whose changes since bd34966 are records and documents only, with every flow
-stage kept by its key. `runs/signoff.csv` is written by its three sign-off
-runs.
+**Open.** The top's stamp lookup (commit efcbe5e, `rtl/lsp_top_stamp_fifo.sv`)
+and its shift-mode reset constraints (commit c095b7d,
+`constraints/lsp_top.shift.sdc`) changed after the ECO run, so the top must
+be routed and signed off again. The partitions' RTL and constraints did not
+change. The stamp run (`runs/stamp-run.rst`) rebuilds every level on an
+empty `build/` on this machine: `lsp_lane` gives SIGNOFF PASS (28 passed)
+with rows of `runs/signoff.csv` equal to the committed ones; `lsp_fit` and
+the top are still running.
+
+Until the new top is signed off, the top's figures below (its sign-off, flat
+timing, scan, four-state, read latency, static drop and power) are the ECO
+run's, on the top's earlier RTL and shift constraints. The ECO run
+(`runs/eco-run.rst`), one `make signoff` on an emptied `build/` in a clean
+clone, gave SIGNOFF PASS at `lsp_lane` (28 passed), `lsp_fit` (29 passed)
+and `lsp_top` (29 passed), each with `--record`, and every own check passed.
+Its flow stages were built at commits b97e703 and bd34966 and its sign-offs
+and own checks ran at commit 414e5da, and `make handoff` on its databases
+wrote the 31 files of the hand-off views (PASS, 902 s). `signoff/pending` is
+empty.
 
 The runs behind the design's history:
 
@@ -96,6 +101,18 @@ frozen (`doc/plan.rst`, RTL freeze).
 | DRC, LVS | clean | every level passes; the kit's deck runs on the windows that sign-off draws (lane 37 of 182, fit 42 of 208, top 219 of 1,095) and finds no marker beyond the rules that stock blocks break, in the default draw and two more (`--seed 2`, `--seed 3`) | `signoff run`, ECO run (`runs/eco-run.rst`) |
 
 Open items:
+- The top is to be signed off again on its new stamp lookup and shift
+  constraints; release 1.1 has the earlier ones.
+- The bench masks the register bits that no table lists (bits 15 to 3 of a
+  read's status beat and of `NODE_INFO`, 15 to 2 of `NODE_STATUS`), although
+  the interface has them read as zero.
+- A held line's first read comes within 497 cycles of its last write because
+  at most three other windows wait ahead of its window (386 cycles); that
+  bound is reasoned and was not exceeded in about 5,700 random simulations,
+  but it is not proved, and the 480-cycle overrun limit alone would not keep
+  the reads in time (`doc/plan.rst`, Line buffer deadline). The errors
+  case's stamp-reuse rounds rest on the same bound for the lines that the
+  lane is sure to drop.
 - The drc check runs the kit's deck on the windows that sign-off draws
   (top 219 of 1,095); three draws passed at each level in the ECO run, and
   no run covered every window.
