@@ -1,0 +1,67 @@
+The stamp run
+=============
+
+The top looked up a record's stamp entry by the line's 8-bit sequence
+number alone, when the fit result arrived. A lane can open a line in every
+cycle, so 256 more lines can open before the lookup, and a newer line with
+the same number was matched. The errors case now ends with rounds that show
+it: full lines on all four lanes closing together, then a one-beat line on
+lane 3 in every cycle. On the RTL before commit efcbe5e the case fails on
+lane 3's records::
+
+   FAIL clk cycle 22798: wrong record: got spot 3 seq 6 beat0 6177d6bca58c9e2d ... expected beat0 0000000000000000
+   FAIL clk cycle 24050: wrong record: got spot 3 seq 7 beat0 6177d6bca58cacd9 beat1 03072e2c00b66880 ... expected ... beat1 43072e2c00b66880
+   FAIL clk cycle 30300: extra record: spot 3 seq 119 beat0 6177d6bca58cf665 ...
+
+The first two are full lines that took the stamp of the one-beat line opened
+256 lines later, once with ``no_trigger`` set and once with it clear. The
+third is the one-beat line that the lane kept, which took the stamp of the
+line opened 256 after it. The only place where the RTL names a line by its
+sequence number after that many opens is the stamp FIFO; the lanes and the
+fit engine carry the number as data.
+
+The fix stays in the top. A lane offers the first line that closes after
+its previous offer, so when fewer than 128 lines have opened since that
+offer, the offered line's number is unique among the spot's four entries,
+and from 128 on its entry is long overwritten. Each entry is bound to its
+line at the offer and tagged with the offer's count. Results come in offer
+order, so a lookup takes the entry bound to the oldest unanswered offer. On
+the new RTL every bench run passes, the errors case included.
+
+The shift constraints gave both reset ports a false hold path and a 5 ns
+bound, on the grounds that they pass two-flop synchronizers. With
+``test_mode`` high in shift they bypass them. The ports now have the 2 ns of
+every other port, and only their paths into scan flip-flops' D pins are
+false, since scan_en holds every scan mux on SI. ``make scan-sim`` toggles
+both reset ports at random while it shifts. On the lane's routed netlist
+its three chains shift clean with the toggling resets; with the ``SE`` pin
+of the lane's reset register tied low, chain 1 fails (13 errors in 38 bits,
+``scan_lane_chains_failing 1``).
+
+The run
+-------
+
+Every level was rebuilt on an empty cache folder as ``build/`` on a new
+machine (15 cores, 47 GB). The partitions' flows and sign-offs ran as ``make
+-j2 signoff-lsp_lane signoff-lsp_fit`` from commit cc33070 on, whose
+partition inputs are those of every later commit. The top followed with
+``make top-eco`` on 12 threads, its sign-off with ``--record`` and the own
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended (UTC)
+     - result
+   * - ``lsp_lane`` to GDS and views
+     - 04:29
+     - views in one session a corner
+   * - ``signoff run --record``, ``lsp_lane``
+     - 04:40
+     - SIGNOFF PASS, 28 passed; setup +32.4 ps (SS), hold +14.1 ps (FF),
+       17,698 synthesized cells, 29.6 mW; the rows written to
+       ``runs/signoff.csv`` equal the committed ones
+   * - ``lsp_fit`` to GDS
+     - 04:55
+     -
