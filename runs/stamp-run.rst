@@ -62,6 +62,11 @@ checks.
      - SIGNOFF PASS, 28 passed; setup +32.4 ps (SS), hold +14.1 ps (FF),
        17,698 synthesized cells, 29.6 mW; the rows written to
        ``runs/signoff.csv`` equal the committed ones
-   * - ``lsp_fit`` to GDS
-     - 04:55
-     -
+   * - ``lsp_fit`` to GDS and its setup ECO
+     - 05:46
+     - GDS 04:55, the ECO from 04:55
+   * - ``signoff run --record``, ``lsp_fit``
+     - 06:00
+     - SIGNOFF PASS, 29 passed (``lock`` included); setup +8.1 ps (SS), hold
+       +6.7 ps (FF), 47,874 synthesized cells, 29.8 mW; the rows written to
+       ``runs/signoff.csv`` equal the committed ones
