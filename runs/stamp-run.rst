@@ -28,6 +28,19 @@ line at the offer and tagged with the offer's count. Results come in offer
 order, so a lookup takes the entry bound to the oldest unanswered offer. On
 the new RTL every bench run passes, the errors case included.
 
+A random probe outside the repository drove the RTL with traffic from the
+reference model on all four lanes: complete, lost, short, long and slow
+lines, runs of up to 300 one-beat lines, beats without ``sol``, triggers
+from every cycle to none for 3,000 cycles, 154 core resets, ``res_ready``
+held low until the output FIFO dropped records, ``WIN_LEN`` from 64 to
+0xFFFF, and the errors case's rounds on lane 3. All 495 cases (10,244,817
+cycles, 68,956 records) passed, and a second reader of every record that
+left the top found none with another line's stamp and none with stamp 0
+where the model keeps the line's entry. The RTL before efcbe5e failed 9 of
+55 of those cases. The probe could not predict which lines lanes 0 to 2
+drop in such runs, so most of its records were optional, and no held line
+met 128 opens since the previous offer.
+
 The shift constraints gave both reset ports a false hold path and a 5 ns
 bound, on the grounds that they pass two-flop synchronizers. With
 ``test_mode`` high in shift they bypass them. The ports now have the 2 ns of
