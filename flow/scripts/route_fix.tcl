@@ -1,11 +1,13 @@
-# Shorts against a partition's obstructions
+# Shorts and spacing violations against a partition's obstructions
 #
 # The top's router may run wires over a partition on the tracks that its
 # abstract leaves free. Where it ended with a short against the abstract's
-# obstructions (4 shorts on two wires of lane 0's read bus over lane 1), the
-# nets named in the router's report lose their wires, a routing obstruction
-# of 2 um around each short keeps them out, and they are routed again. The
-# fix reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
+# obstructions (4 shorts on two wires of lane 0's read bus over lane 1), or a
+# metal spacing violation against them (lane 1's req_addr[5] on M5 at its
+# north edge), the nets named in the router's report lose their wires, a
+# routing obstruction of 2 um around each marker keeps them out, and they are
+# routed again. The fix reads 5_3_fillcell.odb and writes 5_route.odb, so it
+# can run again.
 
 # Global routing weighs layer resistance as the flow's does (ENABLE_RESISTANCE_AWARE)
 set ::lsp_res_aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
@@ -14,14 +16,14 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Shorts between a net and a block, from the router's report
+# Shorts and spacing violations between a net and a block, from the router's report
 set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set report [read $channel]
 close $channel
 set nets {}
 set boxes {}
 foreach entry [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
-  if {![regexp {^\s*(\S+)} $entry -> type]} {
+  if {![regexp {^\s*([^\n]*\S)} $entry -> type]} {
     utl::error FLW 980 "Unreadable entry in the router's report: $entry"
   }
   if {![regexp {srcs:([^\n]*)} $entry -> sources]
@@ -41,14 +43,14 @@ foreach entry [lrange [split [string map {"violation type:" \x01} $report] \x01]
       lappend entry_nets $name
     }
   }
-  if {$type ne "Short" || !$on_block || ![llength $entry_nets]} {
+  if {$type ni {Short {Metal Spacing}} || !$on_block || ![llength $entry_nets]} {
     utl::error FLW 981 "The router left a $type that this fix does not cover: $entry"
   }
   lappend nets {*}$entry_nets
   lappend boxes [list $layer $x0 $y0 $x1 $y1]
 }
 set nets [lsort -unique $nets]
-utl::info FLW 982 "[llength $boxes] shorts against partitions on [llength $nets] nets"
+utl::info FLW 982 "[llength $boxes] shorts or spacing violations against partitions on [llength $nets] nets"
 
 if {[llength $nets]} {
   global_route -start_incremental
