@@ -1,13 +1,18 @@
-# Shorts and spacing violations against a partition's obstructions
+# Shorts against a partition's obstructions
 #
 # The top's router may run wires over a partition on the tracks that its
 # abstract leaves free. Where it ended with a short against the abstract's
-# obstructions (4 shorts on two wires of lane 0's read bus over lane 1), or a
-# metal spacing violation against them (lane 1's req_addr[5] on M5 at its
-# north edge), the nets named in the router's report lose their wires, a
-# routing obstruction of 2 um around each marker keeps them out, and they are
-# routed again. The fix reads 5_3_fillcell.odb and writes 5_route.odb, so it
-# can run again.
+# obstructions (4 shorts on two wires of lane 0's read bus over lane 1), the
+# nets named in the router's report lose their wires, a routing obstruction
+# of 2 um around each short keeps them out, and they are routed again. The
+# fix reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
+#
+# A metal spacing violation against a partition's edge is left to the top's
+# ECO, which routes every net again from its guides and stops on any marker
+# that its router leaves. The one seen (req_addr[13] on M5 at lane 1's north
+# edge) lay among lane 1's read-data pins, 0.1 um apart, where an obstruction
+# of 2 um took the access of about 30 pins: the reroute then stopped on a pin
+# without an access point (DRT-1231) with 448 violations.
 
 # Global routing weighs layer resistance as the flow's does (ENABLE_RESISTANCE_AWARE)
 set ::lsp_res_aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
@@ -46,11 +51,15 @@ foreach entry [lrange [split [string map {"violation type:" \x01} $report] \x01]
   if {$type ni {Short {Metal Spacing}} || !$on_block || ![llength $entry_nets]} {
     utl::error FLW 981 "The router left a $type that this fix does not cover: $entry"
   }
+  if {$type ne "Short"} {
+    utl::warn FLW 979 "Left to the ECO's routing: $type at [string trim $sources] on $layer ($x0 $y0 $x1 $y1)"
+    continue
+  }
   lappend nets {*}$entry_nets
   lappend boxes [list $layer $x0 $y0 $x1 $y1]
 }
 set nets [lsort -unique $nets]
-utl::info FLW 982 "[llength $boxes] shorts or spacing violations against partitions on [llength $nets] nets"
+utl::info FLW 982 "[llength $boxes] shorts against partitions on [llength $nets] nets"
 
 if {[llength $nets]} {
   global_route -start_incremental
