@@ -83,3 +83,33 @@ checks.
      - SIGNOFF PASS, 29 passed (``lock`` included); setup +8.1 ps (SS), hold
        +6.7 ps (FF), 47,874 synthesized cells, 29.8 mW; the rows written to
        ``runs/signoff.csv`` equal the committed ones
+   * - ``lsp_top`` global route
+     - 06:12
+     - no overflow on any layer (M2 25.93%, M4 27.84% used, against 25.00%
+       and 27.30% in the ECO run); 15,539 nets; setup met with the flow's
+       10 ps margin after repair, 3,340 hold buffers after the tree (2,843
+       in the ECO run)
+   * - ``lsp_top`` detailed route
+     - 06:41
+     - 30 minutes on 12 threads; 6,500, 870, 719 violations in the first
+       passes and 1 at the end, a metal spacing violation on M5 between
+       lane 1's abstract and ``req_addr[13]`` at the lane's north edge
+   * - ``route_fix.tcl``, first form
+     - 06:41
+     - stopped on FLW-0981: it took only shorts
+   * - ``route_fix.tcl``, spacing as shorts
+     - 07:16
+     - the 2 um obstruction around the marker covered about 30 of lane 1's
+       read-data pins (0.1 um apart); the reroute had 448 violations and
+       stopped on DRT-1231 (``u_record/g_entry[3].stamp[36]$_DFF_P_/SI``
+       without an access point)
+   * - ``route_fix.tcl``, spacing left to the ECO
+     - 07:22
+     - FLW-0979 names the marker; 0 shorts; final stage and GDS
+   * - top ECO, round 1 repair
+     - 07:28
+     - before the ECO setup -45.2 ps at WC (the record unit's stamp entries,
+       ``u_record/g_entry[0].stamp[42]``), hold -7.9 ps at BC, 18 slew
+       violations; 4 output ports, 110 partition outputs and 68 clock pins
+       buffered; 606 new or resized cells, 1,182 nets to reroute; estimated
+       setup +10.3 ps and hold +10.0 ps
