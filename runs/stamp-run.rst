@@ -113,3 +113,36 @@ checks.
        violations; 4 output ports, 110 partition outputs and 68 clock pins
        buffered; 606 new or resized cells, 1,182 nets to reroute; estimated
        setup +10.3 ps and hold +10.0 ps
+   * - top ECO, round 1 route and extraction
+     - 08:06
+     - every net routed again from its guides: 8,839, 1,083, 769, 41, 2, 1,
+       1 and 0 violations, so the spacing marker at lane 1's edge is gone;
+       extracted setup -23.3 ps at WC (``u_regs/no_trig_count[14]`` and the
+       record unit's stamp entries), hold -0.9 ps at BC, no slew or
+       capacitance miss
+   * - top ECO, round 2 repair
+     - 08:09
+     - 161 new or resized cells, 324 nets to reroute; estimated setup
+       +11.8 ps and hold +10.0 ps
+   * - stopped in round 2's routing
+     - 09:25
+     - the session's landing time; the top's sign-off, the own checks on the
+       new top, flat timing and the summed drop did not run
+
+Where it stands
+---------------
+
+The partitions are signed off on this machine with figures equal to the
+committed ones. The new top routes globally with no overflow and in detail
+with one marker, which the ECO's full reroute clears. Its timing is what
+changed: the paths from the fit result through the stamp FIFOs into the
+record unit's entries (and the no-trigger counter behind the output
+register) were at +10 ps at global route, came out at -45.2 ps after
+detailed routing and at -23.3 ps after the first ECO round, where the ECO
+run's top had +46.7 ps and +30.2 ps. The stamp FIFOs now also take the four
+lanes' offers, and lanes 2 and 3 offer from the east end of the strip, so
+the FIFOs sit further from the record unit, which is fenced above lanes 0
+and 1 beside the result pins. The ECO's second round had not ended when the
+run was stopped. Its result, the top's sign-off and the own checks on the
+new top are the next steps, and the README keeps the ECO run's figures for
+the top until they exist.
