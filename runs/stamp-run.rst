@@ -140,9 +140,9 @@ record unit's entries (and the no-trigger counter behind the output
 register) were at +10 ps at global route, came out at -45.2 ps after
 detailed routing and at -23.3 ps after the first ECO round, where the ECO
 run's top had +46.7 ps and +30.2 ps. The stamp FIFOs now also take the four
-lanes' offers, and lanes 2 and 3 offer from the east end of the strip, so
-the FIFOs sit further from the record unit, which is fenced above lanes 0
-and 1 beside the result pins. The ECO's second round had not ended when the
+lanes' offers, and lanes 2 and 3 offer from the east end of the strip, which
+may pull the FIFOs away from the record unit fenced above lanes 0 and 1. That
+is a likely cause, not yet checked in the layout. The ECO's second round had not ended when the
 run was stopped. Its result, the top's sign-off and the own checks on the
 new top are the next steps, and the README keeps the ECO run's figures for
 the top until they exist.
