@@ -73,3 +73,9 @@ rebuild-fit,715824b,lsp_fit,signoff (routed; setup ECO) in the same run,8.1,0.0,
 rebuild-top-grt,715824b,lsp_top,global route in the same run,,,,0,,,13871,no overflow; M2 25.00% M4 27.30% as in the ECO run
 rebuild-top-route,715824b,lsp_top,detailed route and GDS in the rebuild run,,,,0,0,,,0 router violations
 rebuild-top-eco-r1-repair,715824b,lsp_top,top ECO round 1 repair in the rebuild run (estimated),12.5,,10.0,,,,,116 partition outputs and 5 output ports and 12 clock pins buffered; 492 new or resized cells; as in the ECO run; the run was stopped in round 1's routing
+stamp-lane,cc33070,lsp_lane,signoff (routed) on an empty build on a new machine,32.4,0.0,14.1,0,0,15266.7,,SIGNOFF PASS 28 passed; runs/signoff.csv rows equal the committed ones; runs/stamp-run.rst
+stamp-fit,cc33070,lsp_fit,signoff (routed; setup ECO) in the same run,8.1,0.0,6.7,0,0,17915.3,,SIGNOFF PASS 29 passed; rows equal the committed ones
+stamp-top-grt,718927a,lsp_top,global route (new stamp lookup; 12 threads),10.3,0.0,,0,,,15539,no overflow; M2 25.93% M4 27.84%; setup after the flow's repair with its 10 ps margin
+stamp-top-route,718927a,lsp_top,detailed route,,,,0,1,,,one metal spacing marker on M5 at lane 1's north edge (req_addr[13]); left to the ECO by route_fix at 947f33d
+stamp-top-eco-r1,947f33d,lsp_top,top ECO round 1 routed and extracted,-23.3,,-0.9,,0,,,before the ECO -45.2 / -7.9 ps; 606 new or resized cells; 0 router violations
+stamp-top-eco-r2-repair,947f33d,lsp_top,top ECO round 2 repair (estimated),11.8,,10.0,,,,,161 new or resized cells; the run was stopped in round 2's routing
