@@ -27,10 +27,15 @@ chip integration in `doc/integration.rst`, and the review table in
 and its shift-mode reset constraints (commit c095b7d,
 `constraints/lsp_top.shift.sdc`) changed after the ECO run, so the top must
 be routed and signed off again. The partitions' RTL and constraints did not
-change. The stamp run (`runs/stamp-run.rst`) rebuilds every level on an
-empty `build/` on this machine: `lsp_lane` gives SIGNOFF PASS (28 passed)
-with rows of `runs/signoff.csv` equal to the committed ones; `lsp_fit` and
-the top are still running.
+change. The stamp run (`runs/stamp-run.rst`, partitions from commit cc33070, top
+flow at 947f33d) rebuilt every level on an empty `build/` on a new machine:
+`lsp_lane` (28 passed) and `lsp_fit` (29 passed) give SIGNOFF PASS with
+rows of `runs/signoff.csv` equal to the committed ones. The new top routes
+globally with no overflow, and its ECO's first round routes with 0
+violations but leaves setup at -23.3 ps at WC and hold at -0.9 ps at BC,
+extracted, on the stamp FIFOs' paths into the record unit. The run was
+stopped in the ECO's second round, so the new top has no sign-off, no own
+checks and no flat timing yet.
 
 Until the new top is signed off, the top's figures below (its sign-off, flat
 timing, scan, four-state, read latency, static drop and power) are the ECO
@@ -102,7 +107,13 @@ frozen (`doc/plan.rst`, RTL freeze).
 
 Open items:
 - The top is to be signed off again on its new stamp lookup and shift
-  constraints; release 1.1 has the earlier ones.
+  constraints; release 1.1 has the earlier ones. Its stamp paths are
+  slower than before (setup -23.3 ps after the ECO's first round, against
+  +30.2 ps in the ECO run), for a cause not yet checked in the layout.
+- The shift-mode false path from the reset ports to scan flip-flops' D pins
+  rests on `make scan-sim` toggling both ports while it shifts; that ran on
+  the lane's routed netlist in the stamp run (three chains clean), not yet
+  on the new chip.
 - The bench masks the register bits that no table lists (bits 15 to 3 of a
   read's status beat and of `NODE_INFO`, 15 to 2 of `NODE_STATUS`), although
   the interface has them read as zero.
