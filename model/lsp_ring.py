@@ -266,7 +266,7 @@ class Reply:
     execute: str = 'no'           # 'yes', 'no' or 'maybe'
     counted: str = 'no'
     status: int = 0
-    status_mask: int = 0x7
+    status_mask: int = 0xFFFF     # bits 15 to 3 read as zero
     read_window: tuple = None     # clk cycles in which a read samples its value
     data_known: bool = True       # False: data beats not checked
     zero_data: bool = False
@@ -317,7 +317,7 @@ def classify(frame, core_resets, ring_resets):
             reply.zero_data = True
             return result('no', 'no' if frame.op == OP_READ else 'yes')
         if state is None:
-            reply.status_mask = 0x6
+            reply.status_mask = 0xFFFE
             reply.data_known = False
             if frame.op == OP_READ:
                 return result('no', 'no' if length_ok else 'yes')
@@ -532,12 +532,12 @@ def read_value(reply, by_register, plan, core_resets):
     low, high = reply.read_window
     if f.space == SPACE_NODE:
         if f.addr == NODE_INFO:
-            return {f.node}, 0x0007
+            return {f.node}, 0xFFFF
         if f.addr == NODE_STATUS:
             state = core_state(f.node_time, core_resets)
             if state is None:
-                return {0}, 0x0002
-            return {1 if state == 'reset' else 0}, 0x0003
+                return {0}, 0xFFFE
+            return {1 if state == 'reset' else 0}, 0xFFFF
         return m.possible_values(0, by_register.get((f.node, ERRORS_KEY), []), low, high), full
     if f.space == 0:
         initial = reset_value(f.node, f.addr)

@@ -146,3 +146,28 @@ is a likely cause, not yet checked in the layout. The ECO's second round had not
 run was stopped. Its result, the top's sign-off and the own checks on the
 new top are the next steps, and the README keeps the ECO run's figures for
 the top until they exist.
+
+Register bits that no table lists
+---------------------------------
+
+The interface has every register bit that no table lists read as zero, and
+the bench used to mask them: bits 15 to 3 of a read's status beat and of
+``NODE_INFO``, bits 15 to 2 of ``NODE_STATUS``. The reference model now
+expects them as zero (``model/lsp_ring.py``), and ``make cases`` wrote the
+ring expectations of the ten cases that read those registers again; nothing
+else in the cases changed. On the RTL all ten pass (Verilator, outside the
+sign-off command). Three copies of the RTL, each with one such bit set in
+``lsp_ring_node.sv``, pass the ring case with the old expectations and fail
+it with the new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit set
+     - first miss with the new expectations
+   * - status beat, bit 3
+     - ring cycle 388: ``ring_out_data 0008, expected 0000 under mask ffff``
+   * - ``NODE_INFO``, bit 15
+     - ring cycle 791: ``ring_out_data 8000, expected 0000 under mask ffff``
+   * - ``NODE_STATUS``, bit 2
+     - ring cycle 854: ``ring_out_data 0004, expected 0000 under mask ffff``

@@ -114,9 +114,10 @@ Open items:
   rests on `make scan-sim` toggling both ports while it shifts; that ran on
   the lane's routed netlist in the stamp run (three chains clean), not yet
   on the new chip.
-- The bench masks the register bits that no table lists (bits 15 to 3 of a
-  read's status beat and of `NODE_INFO`, 15 to 2 of `NODE_STATUS`), although
-  the interface has them read as zero.
+- The bench now checks the register bits that no table lists (bits 15 to 3
+  of a read's status beat and of `NODE_INFO`, 15 to 2 of `NODE_STATUS`) as
+  zero (`runs/stamp-run.rst`, Register bits that no table lists). The
+  partitions' sign-offs in the stamp run ran with those bits still masked.
 - A held line's first read comes within 497 cycles of its last write because
   at most three other windows wait ahead of its window (386 cycles); that
   bound is reasoned and was not exceeded in about 5,700 random simulations,
