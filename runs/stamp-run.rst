@@ -139,11 +139,22 @@ changed: the paths from the fit result through the stamp FIFOs into the
 record unit's entries (and the no-trigger counter behind the output
 register) were at +10 ps at global route, came out at -45.2 ps after
 detailed routing and at -23.3 ps after the first ECO round, where the ECO
-run's top had +46.7 ps and +30.2 ps. The stamp FIFOs now also take the four
-lanes' offers, and lanes 2 and 3 offer from the east end of the strip, which
-may pull the FIFOs away from the record unit fenced above lanes 0 and 1. That
-is a likely cause, not yet checked in the layout. The ECO's second round had not ended when the
-run was stopped. Its result, the top's sign-off and the own checks on the
+run's top had +46.7 ps and +30.2 ps.
+
+Where the cells sit was read from the routed top before the ECO (``6_final.odb``, worst path at WC with its parasitics, in a
+one-thread OpenROAD session outside the flow). The worst path, -45.2 ps,
+starts at the record unit's ``lookup_spot[0]`` at x 269 um, beside the
+fit engine's west edge (x 285 um) that delivers the results. An
+``INVx1_ASAP7_75t_SL`` with 11 loads drives it at a 147 ps slew into the
+spot select at x 230 to 245 um, then through spot 0's FIFO at x 110 to
+136 um and back to the entry register ``u_record/g_entry[0].stamp[22]`` at
+x 185 um: about 235 um of wire across the band and back within one
+cycle. The FIFOs sit over lanes 0 and 1 (mean x 131, 158, 187 and 192 um
+for spots 0 to 3), so the offers from lanes 2 and 3 do not pull them
+east. The distance is between the lookup register at
+the east end of the record unit and spot 0's FIFO at its west end.
+
+The ECO's second round had not ended when the run was stopped. Its result, the top's sign-off and the own checks on the
 new top are the next steps, and the README keeps the ECO run's figures for
 the top until they exist.
 
