@@ -72,6 +72,7 @@ foreach flop [all_registers -edge_triggered] {
   }
 }
 if {[llength $shift_data_pins] > 0} {
+  # The reset ports' paths into scan flip-flops' D pins capture nothing in shift
   set_false_path -from [get_ports {rst_n ring_rst_n}] -to $shift_data_pins
 }
 

@@ -8,7 +8,7 @@ Runs
 
 Each run is named by the database that it signed off. The solver was fed with the power of the sign-off's own workload, as the power check of each run states:
 
-* ``lsp_top``: 149.9 mW on the run test=workload, mode func, corner TT.
+* ``lsp_top``: 150.3 mW on the run test=workload, mode func, corner TT.
 * ``lsp_lane``: 29.59 mW on the run test=workload, mode func, corner TT.
 * ``lsp_fit``: 29.84 mW on the run test=workload, mode func, corner TT.
 
@@ -21,9 +21,9 @@ Each run is named by the database that it signed off. The solver was fed with th
      - power_mw
      - macro_power_mw
    * - lsp_top
-     - ``build/flow/lsp_top/results/7_eco.odb`` (d96299eba8aa)
-     - PASS
-     - 149.93
+     - ``build/flow/lsp_top/results/7_eco.odb`` (1eda57e6d6ea)
+     - FAIL
+     - 150.28
      - 148.19
    * - lsp_lane
      - ``build/flow/lsp_lane/results/6_final.odb`` (fb8a3ec536e1)

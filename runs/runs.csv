@@ -79,3 +79,7 @@ stamp-top-grt,718927a,lsp_top,global route (new stamp lookup; 12 threads),10.3,0
 stamp-top-route,718927a,lsp_top,detailed route,,,,0,1,,,one metal spacing marker on M5 at lane 1's north edge (req_addr[13]); left to the ECO by route_fix at 947f33d
 stamp-top-eco-r1,947f33d,lsp_top,top ECO round 1 routed and extracted,-23.3,,-0.9,,0,,,before the ECO -45.2 / -7.9 ps; 606 new or resized cells; 0 router violations
 stamp-top-eco-r2-repair,947f33d,lsp_top,top ECO round 2 repair (estimated),11.8,,10.0,,,,,161 new or resized cells; the run was stopped in round 2's routing
+stamp-top-eco-r2,947f33d,lsp_top,top ECO round 2 routed and extracted,-1.4,,8.5,,0,,,161 new or resized cells; the same figures in the run's first attempt and its repeat
+stamp-top-eco-r3,947f33d,lsp_top,top ECO round 3 routed and extracted,12.3,,9.0,,0,,,31 new or resized cells; 0 router violations; the ECO's result
+stamp-top-signoff,464acad,lsp_top,signoff (routed; partitions as Liberty views),26.3,0.0,0.0,0,0,102340,15752,SIGNOFF PASS 29 passed (hold +0.025 ps); the shift SDC's false-path reason line added before the run; runs/stamp-run.rst
+stamp-top-flat,464acad,lsp_top,flat timing (all partitions as routed netlists),8.1,0.0,-1.4,,,,,FAIL: hold -1.4 ps at FF on pix3_data[30] into u_lane3 (func and shift)

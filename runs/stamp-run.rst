@@ -124,10 +124,53 @@ checks.
      - 08:09
      - 161 new or resized cells, 324 nets to reroute; estimated setup
        +11.8 ps and hold +10.0 ps
-   * - stopped in round 2's routing
-     - 09:25
-     - the session's landing time; the top's sign-off, the own checks on the
-       new top, flat timing and the summed drop did not run
+   * - stopped in round 3's routing
+     - 09:29
+     - the run's stop at its landing time; round 2's extraction had given
+       setup -1.4 ps at WC and hold +8.5 ps at BC, and round 3's repair
+       31 new or resized cells (estimated +12.5 / +10.0 ps)
+   * - ``make top-eco`` again, from round 1
+     - 11:55
+     - the ECO stage restarts as a whole; on 12 threads it repeated the
+       first attempt's figures at every step (round 1 -23.3 / -0.9 ps,
+       round 2 -1.4 / +8.5 ps extracted); round 3 routed with 0
+       violations and extracted setup +12.3 ps at WC, hold +9.0 ps at BC,
+       no slew or capacitance miss; the three rounds took 2 h 2 min
+   * - lane sign-off with the unmasked register bits
+     - 11:29
+     - ``signoff run --record`` on 3 cores beside the ECO: SIGNOFF PASS,
+       28 passed, +32.4 / +14.1 ps; its rows equal the committed ones
+   * - own checks on the new top
+     - 12:05
+     - ``make flow-check-final`` passes (SLVT 0.38%, 2.81%, 0.75%);
+       ``make scan-sim``: 16 chains of the chip, 19,362 flip-flops, none
+       failing, longest 1,309, with both reset ports toggling while they
+       shift; ``make xcheck-sim``: no unknown output or partition control;
+       ``make read-latency``: 5 cycles at every lane
+   * - ``signoff run --record``, ``lsp_top``, first
+     - 12:32
+     - SIGNOFF FAIL, 28 passed: ``exceptions`` found no reason beside the
+       new false path of the reset ports in shift
+       (``constraints/lsp_top.shift.sdc``, line 75), whose comment was a
+       paragraph above the loop that builds its pin list; setup +26.3 ps
+       (SS), hold +0.0 ps (FF)
+   * - ``make flat-timing``
+     - 12:39
+     - FAIL: hold -1.4 ps at FF in func and in shift, ``pix3_data[30]``
+       into ``u_lane3/u_framing/pix_data_q[30]``; the next four are
+       -0.9 to -0.7 ps on lane 3's pixel ports; setup +8.1 ps (SS, func,
+       inside the fit engine)
+   * - ``make ir-sum``
+     - 12:39
+     - PASS: summed drop at most 1.289% (VDD) and 1.138% (VSS)
+   * - ``signoff run --record``, ``lsp_top``, second
+     - 14:57
+     - with the false path's reason beside it: SIGNOFF PASS, 29 passed;
+       setup +26.3 ps (SS), hold +0.025 ps (FF), both modes, extracted,
+       partitions as their Liberty views; bench, gatesim, coverage (98.5% /
+       97.6%), mutants (28 of 30, 19 of 20), lvs, drc (219 of 1,095
+       windows) and levels pass; 8,438 synthesized cells, 7,822 logic
+       cells, 150.3 mW; ``make block-picture`` from its databases
 
 Where it stands
 ---------------
@@ -154,9 +197,16 @@ for spots 0 to 3), so the offers from lanes 2 and 3 do not pull them
 east. The distance is between the lookup register at
 the east end of the record unit and spot 0's FIFO at its west end.
 
-The ECO's second round had not ended when the run was stopped. Its result, the top's sign-off and the own checks on the
-new top are the next steps, and the README keeps the ECO run's figures for
-the top until they exist.
+The ECO's three rounds close the stamp paths: round 3's extraction has
+setup +12.3 ps at WC and the top's sign-off +26.3 ps at SS. The hold at
+the pixel ports is what is left. The top's sign-off, which times the lanes
+as their Liberty views, has +0.0 ps at FF, and flat timing, which times
+them as their routed netlists, misses by 1.4 ps on ``pix3_data[30]`` into
+lane 3's input register (the ECO run's top had +7.9 and +6.5 ps there).
+The path leaves the top's port buffer and four hold buffers inside lane 3;
+the capture clock reaches lane 3's register 46 ps after the top's register
+that the port budget refers to. Another ECO round on the top, with the
+flat hold at these ports as its target, has not run.
 
 Register bits that no table lists
 ---------------------------------
