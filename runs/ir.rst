@@ -22,7 +22,7 @@ Each run is named by the database that it signed off. The solver was fed with th
      - macro_power_mw
    * - lsp_top
      - ``build/flow/lsp_top/results/7_eco.odb`` (1eda57e6d6ea)
-     - FAIL
+     - PASS
      - 150.28
      - 148.19
    * - lsp_lane

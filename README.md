@@ -15,7 +15,7 @@ The design has three levels: `lsp_lane` (hardened once, placed four times),
 `lsp_fit` and `lsp_top`, in a 722.736 x 144.18 um strip. The picture shows the
 partitions with their SRAMs, the top's own cells in the band along the north
 edge and the pixel-port buffers along the south edge (`make block-picture`,
-from the ECO run's databases, `runs/eco-run.rst`). The specification is in
+from the stamp run's databases, `runs/stamp-run.rst`). The specification is in
 `doc/plan.rst` (levels, clocks, budgets, floorplan, power grid) and
 `doc/interface.rst` (ports, ring frames, registers, arithmetic), the notes for
 chip integration in `doc/integration.rst`, and the review table in
@@ -23,30 +23,28 @@ chip integration in `doc/integration.rst`, and the review table in
 
 ## Status
 
-**Open.** The top's stamp lookup (commit efcbe5e, `rtl/lsp_top_stamp_fifo.sv`)
-and its shift-mode reset constraints (commit c095b7d,
-`constraints/lsp_top.shift.sdc`) changed after the ECO run, so the top must
-be routed and signed off again. The partitions' RTL and constraints did not
-change. The stamp run (`runs/stamp-run.rst`, partitions from commit cc33070, top
-flow at 947f33d) rebuilt every level on an empty `build/` on a new machine:
-`lsp_lane` (28 passed) and `lsp_fit` (29 passed) give SIGNOFF PASS with
-rows of `runs/signoff.csv` equal to the committed ones. The new top routes
-globally with no overflow, and its ECO's first round routes with 0
-violations but leaves setup at -23.3 ps at WC and hold at -0.9 ps at BC,
-extracted, on the stamp FIFOs' paths into the record unit. The run was
-stopped in the ECO's second round, so the new top has no sign-off, no own
-checks and no flat timing yet.
+**Open.** Every level gives SIGNOFF PASS on the current RTL and
+constraints, and flat timing misses hold by 1.4 ps at FF. The stamp run
+(`runs/stamp-run.rst`) rebuilt every level on an empty `build/` on a new
+machine, with the top's new stamp lookup (commit efcbe5e,
+`rtl/lsp_top_stamp_fifo.sv`) and shift-mode reset constraints (c095b7d,
+with its reason line at 55ea744). Partitions from commit cc33070, whose
+partition inputs are those of every later commit; the top's flow at
+947f33d; the top's sign-off and own checks at 464acad with the SDC line of
+55ea744. `lsp_lane` (28 passed, again with the bench's register bits
+unmasked), `lsp_fit` (29 passed) and `lsp_top` (29 passed) give SIGNOFF
+PASS with `--record`. The top's ECO took three rounds (setup +12.3 ps, hold
++9.0 ps in its own extraction). `make flow-check-final`, `scan-sim` (the
+chip, both reset ports toggling while it shifts), `xcheck-sim`,
+`read-latency` and `ir-sum` pass. `make flat-timing` fails: hold -1.4 ps at
+FF in both modes on `pix3_data[30]` into lane 3's input register, and four
+more of lane 3's pixel ports at -0.9 to -0.7 ps. Release 1.1 has the
+earlier top; `make handoff` has not run on the stamp run's databases.
+`signoff/pending` is empty.
 
-Until the new top is signed off, the top's figures below (its sign-off, flat
-timing, scan, four-state, read latency, static drop and power) are the ECO
-run's, on the top's earlier RTL and shift constraints. The ECO run
-(`runs/eco-run.rst`), one `make signoff` on an emptied `build/` in a clean
-clone, gave SIGNOFF PASS at `lsp_lane` (28 passed), `lsp_fit` (29 passed)
-and `lsp_top` (29 passed), each with `--record`, and every own check passed.
-Its flow stages were built at commits b97e703 and bd34966 and its sign-offs
-and own checks ran at commit 414e5da, and `make handoff` on its databases
-wrote the 31 files of the hand-off views (PASS, 902 s). `signoff/pending` is
-empty.
+The ECO run (`runs/eco-run.rst`), one `make signoff` on an emptied `build/`
+in a clean clone at commit 414e5da with the top's earlier RTL, gave SIGNOFF
+PASS at every level and passed every own check, flat timing included.
 
 The runs behind the design's history:
 
@@ -79,6 +77,11 @@ The runs behind the design's history:
   matched the ECO run's. It was stopped in the ECO's routing, before the
   top's sign-off.
 
+- **Stamp run** (`runs/stamp-run.rst`): every level rebuilt on an empty
+  build on a new machine with the top's new stamp lookup and shift
+  constraints; SIGNOFF PASS at every level, flat timing missing hold by
+  1.4 ps at FF (see Status).
+
 Release 1.1 (`doc/release.rst`) is made from the ECO run: `signoff run
 --release` on its databases, each level with its own `--out`, gives SIGNOFF
 PASS at `lsp_lane` (29 passed), `lsp_fit` (30) and `lsp_top` (30), its
@@ -89,35 +92,40 @@ frozen (`doc/plan.rst`, RTL freeze).
 |---|---|---|---|
 | core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run --record`, lane, ECO run (the release and views runs gave the same) |
 | core clock, fit engine | same | setup +8.1 ps (SS), hold +6.7 ps (FF), after the setup ECO | `signoff run --record`, fit, ECO run (the same as the release and views runs) |
-| core clock, top | same | setup +19.5 ps (SS), hold +7.9 ps (FF), both modes, extracted, partitions as their Liberty views | `signoff run --record`, top, ECO run |
-| flat timing | same, all five partition instances | setup +8.1 ps (SS, func, inside the fit engine), shift +167.4 ps; hold +6.5 ps (FF, `pix3_data[37]` into `u_lane3`) | `make flat-timing`, ECO run (`runs/flat-timing.rst`) |
-| throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload`, ECO run |
-| bench | every run passes, RTL and netlists | every bench run and every routed-netlist run of every level passes (bench and gatesim checks) | `signoff run`, every level, ECO run |
-| coverage | 90% lines and branches | lane 99.3% / 98.1%, fit 98.1% / 97.3%, top 98.5% / 97.6% | `signoff run`, ECO run |
-| mutants | 85% of 30, 70% of 20 in control | lane 27 and 19, fit 29 and 18, top 28 and 19 (default draw) | `signoff run`, ECO run |
-| cells | lane 18,000, fit 27,000, top 8,500 (estimates) | logic cells of the final netlists: lane 16,663, fit 44,246 (at `PIXELS_PER_CYCLE` = 4), top 7,388 (7,951 synthesized) | `signoff run`, ECO run |
-| SLVT share | at most 25% | lane 0.38%, fit 2.81%, top 0.65% (routed) | `make flow-check-final`, ECO run |
-| line-buffer read latency | at most 6 cycles, farthest lane | 5 cycles for every lane, routed netlists | `make read-latency`, ECO run |
-| scan | every chain shifts | 16 chains, 19,206 flip-flops, none failing, longest 1,309 | `make scan-sim`, ECO run |
-| four-state reset | no control output unknown | none unknown at the top's outputs or the partitions' control pins | `make xcheck-sim`, ECO run |
+| core clock, top | same | setup +26.3 ps (SS), hold +0.025 ps (FF), both modes, extracted, partitions as their Liberty views | `signoff run --record`, top, stamp run |
+| flat timing | same, all five partition instances | **missed**: hold -1.4 ps (FF, func and shift, `pix3_data[30]` into `u_lane3`); setup +8.1 ps (SS, func, inside the fit engine), shift +142.4 ps | `make flat-timing`, stamp run (`runs/stamp-run.rst`) |
+| throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload`, stamp run |
+| bench | every run passes, RTL and netlists | every bench run and every routed-netlist run of every level passes (bench and gatesim checks) | `signoff run`, every level, stamp run |
+| coverage | 90% lines and branches | lane 99.3% / 98.1%, fit 98.1% / 97.3%, top 98.5% / 97.6% | `signoff run`, ECO run (top: stamp run) |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 and 19, fit 29 and 18, top 28 and 19 (default draw) | `signoff run`, ECO run (top: stamp run) |
+| cells | lane 18,000, fit 27,000, top 8,500 (estimates) | logic cells of the final netlists: lane 16,663, fit 44,246 (at `PIXELS_PER_CYCLE` = 4), top 7,822 (8,438 synthesized) | `signoff run`, ECO run (top: stamp run) |
+| SLVT share | at most 25% | lane 0.38%, fit 2.81%, top 0.75% (routed) | `make flow-check-final`, stamp run |
+| line-buffer read latency | at most 6 cycles, farthest lane | 5 cycles for every lane, routed netlists | `make read-latency`, stamp run |
+| scan | every chain shifts | 16 chains, 19,362 flip-flops, none failing, longest 1,309, with both reset ports toggling | `make scan-sim`, stamp run |
+| four-state reset | no control output unknown | none unknown at the top's outputs or the partitions' control pins | `make xcheck-sim`, stamp run |
 | outline | 5:1 strip at 54% and 52%, channels at most 12 um | 722.736 x 144.18 um (5.01:1), channels 11.988 um, 4 south rows for the pixel-port buffers | `doc/plan.rst`, `signoff run` |
-| static IR drop | 2% per rail (0.5% per partition, 1.5% top) | lane 0.22%, fit 0.17%; top 1.07% (VDD) and 0.93% (VSS); summed per partition and rail at most 1.29% (VDD, lane 0) and 1.14% (VSS, lane 2) | `signoff run`, `make ir-sum`, ECO run (`runs/ir.rst`) |
-| power | (no limit) | 149.9 mW in the workload at TT, of which 148.2 mW in the partitions | `signoff run`, top, ECO run |
-| DRC, LVS | clean | every level passes; the kit's deck runs on the windows that sign-off draws (lane 37 of 182, fit 42 of 208, top 219 of 1,095) and finds no marker beyond the rules that stock blocks break, in the default draw and two more (`--seed 2`, `--seed 3`) | `signoff run`, ECO run (`runs/eco-run.rst`) |
+| static IR drop | 2% per rail (0.5% per partition, 1.5% top) | lane 0.22%, fit 0.17%; summed per partition and rail at most 1.29% (VDD, lane 0) and 1.14% (VSS) | `signoff run`, `make ir-sum`, stamp run (`runs/ir.rst`) |
+| power | (no limit) | 150.3 mW in the workload at TT, of which 148.2 mW in the partitions | `signoff run`, top, stamp run |
+| DRC, LVS | clean | every level passes; the kit's deck runs on the windows that sign-off draws (lane 37 of 182, fit 42 of 208, top 219 of 1,095) and finds no marker beyond the rules that stock blocks break, in the default draw and, in the ECO run, two more (`--seed 2`, `--seed 3`) | `signoff run`, stamp run (the extra draws: ECO run, `runs/eco-run.rst`) |
 
 Open items:
-- The top is to be signed off again on its new stamp lookup and shift
-  constraints; release 1.1 has the earlier ones. Its stamp paths are
-  slower than before (setup -23.3 ps after the ECO's first round, against
-  +30.2 ps in the ECO run), for a cause not yet checked in the layout.
-- The shift-mode false path from the reset ports to scan flip-flops' D pins
-  rests on `make scan-sim` toggling both ports while it shifts; that ran on
-  the lane's routed netlist in the stamp run (three chains clean), not yet
-  on the new chip.
+- Flat timing misses hold at FF by 1.4 ps on `pix3_data[30]` into lane 3's
+  input register, and by 0.9 to 0.7 ps on four more of lane 3's pixel
+  ports, in func and shift (stamp run). The top's sign-off, which times the
+  lanes as their Liberty views, has +0.025 ps there. The capture clock
+  reaches lane 3's register 46 ps after the top register that the port
+  budget refers to. An ECO round on the top with the flat hold at these
+  ports as its target has not run, and release 1.1 has the earlier top.
+- The stamp paths (the record unit's lookup register at x 269 um, spot 0's
+  FIFO at x 110 to 136 um, the entry register at x 185 um) needed three
+  ECO rounds on the new top: -45.2 ps before the ECO, +12.3 ps after it
+  (`runs/stamp-run.rst`). The placement that puts the lookup register by
+  the fit engine, away from the FIFOs, has not been changed.
 - The bench now checks the register bits that no table lists (bits 15 to 3
   of a read's status beat and of `NODE_INFO`, 15 to 2 of `NODE_STATUS`) as
   zero (`runs/stamp-run.rst`, Register bits that no table lists). The
-  partitions' sign-offs in the stamp run ran with those bits still masked.
+  lane's and the top's sign-offs ran with it; the fit engine's sign-off in
+  the stamp run ran with those bits still masked.
 - A held line's first read comes within 497 cycles of its last write because
   at most three other windows wait ahead of its window (386 cycles); that
   bound is reasoned and was not exceeded in about 5,700 random simulations,
@@ -130,19 +138,18 @@ Open items:
   no run covered every window.
 - The top's rtl check rests 4 of its 9,501 compare points (in the ring
   root's accumulator) on 20,000 random cycles, not a proof.
-- Each ECO round routes the whole top again (52 to 62 minutes on 8 threads
-  beside other runs). On the current top one round suffices; a change before
-  it can bring a second round back, since the reroute moves the slew of
-  untouched nets (99th percentile 1.11 to 1.17 times, at most 1.56).
-- The top's ECO puts 116 BUFx4 beside partition pins whose nets would read
+- Each ECO round routes the whole top again (36 to 38 minutes on 12
+  threads). The new top needed three rounds (2 h 2 min), since the reroute
+  moves the slew and delay of untouched nets (in the ECO run's trials the
+  99th percentile of slew moved 1.11 to 1.17 times, at most 1.56).
+- The top's ECO puts BUFx4 (110 on the new top, 116 in the ECO run) beside partition pins whose nets would read
   over 205 ps once routed again. A trial with BUFx4 port buffers in the lane
   in place of BUFx2 (`runs/port-buffer-trial.rst`) gave 102 such nets at the
   top's global route against 70, because the top's placement repair then
   inserted 475 fewer buffers and left the read buses as long wires; the
   cause is the top's repair margin, which has not been changed.
-- The thinnest hold is at a pixel port: +6.5 ps in flat timing and +7.9 ps
-  in the top's sign-off (`pix3_data[37]` into `u_lane3`, at FF), and +2.0 ps
-  by the ECO's own extraction.
+- The thinnest hold is at lane 3's pixel ports (item above); the ECO's own
+  extraction, which times the lanes as their views, has +9.0 ps at BC.
 - The partitions' views take their setup and hold values from the
   partitions' own paths, because OpenSTA's `write_timing_model` does not
   apply `set_timing_derate`: its figures sat 7 to 27 ps optimistic at every
