@@ -171,6 +171,10 @@ checks.
        97.6%), mutants (28 of 30, 19 of 20), lvs, drc (219 of 1,095
        windows) and levels pass; 8,438 synthesized cells, 7,822 logic
        cells, 150.3 mW; ``make block-picture`` from its databases
+   * - fit engine sign-off with the unmasked register bits
+     - 15:14
+     - ``signoff run --record`` on 8 cores: SIGNOFF PASS, 29 passed,
+       +8.1 / +6.7 ps; its rows equal the committed ones
 
 Where it stands
 ---------------
@@ -232,3 +236,7 @@ it with the new ones:
      - ring cycle 791: ``ring_out_data 8000, expected 0000 under mask ffff``
    * - ``NODE_STATUS``, bit 2
      - ring cycle 854: ``ring_out_data 0004, expected 0000 under mask ffff``
+
+With the new expectations the sign-offs of ``lsp_lane`` (11:29), ``lsp_top``
+(14:57) and ``lsp_fit`` (15:14) in the table above passed, bench and gatesim
+included.

@@ -31,8 +31,8 @@ machine, with the top's new stamp lookup (commit efcbe5e,
 with its reason line at 55ea744). Partitions from commit cc33070, whose
 partition inputs are those of every later commit; the top's flow at
 947f33d; the top's sign-off and own checks at 464acad with the SDC line of
-55ea744. `lsp_lane` (28 passed, again with the bench's register bits
-unmasked), `lsp_fit` (29 passed) and `lsp_top` (29 passed) give SIGNOFF
+55ea744. `lsp_lane` (28 passed), `lsp_fit` (29 passed, both again with the
+bench's register bits unmasked) and `lsp_top` (29 passed) give SIGNOFF
 PASS with `--record`. The top's ECO took three rounds (setup +12.3 ps, hold
 +9.0 ps in its own extraction). `make flow-check-final`, `scan-sim` (the
 chip, both reset ports toggling while it shifts), `xcheck-sim`,
@@ -124,8 +124,7 @@ Open items:
 - The bench now checks the register bits that no table lists (bits 15 to 3
   of a read's status beat and of `NODE_INFO`, 15 to 2 of `NODE_STATUS`) as
   zero (`runs/stamp-run.rst`, Register bits that no table lists). The
-  lane's and the top's sign-offs ran with it; the fit engine's sign-off in
-  the stamp run ran with those bits still masked.
+  sign-offs of all three levels in the stamp run passed with it.
 - A held line's first read comes within 497 cycles of its last write because
   at most three other windows wait ahead of its window (386 cycles); that
   bound is reasoned and was not exceeded in about 5,700 random simulations,
