@@ -124,9 +124,10 @@ Known misses and weaknesses
 
 - The thinnest hold is at a pixel port, ``pix3_data[37]`` into ``u_lane3``
   at FF: +6.5 ps in flat timing, +7.9 ps in the top's sign-off.
-- The fit engine keeps +6.7 ps of hold after its setup ECO against the 10 ps
-  that the plan leaves for flat timing; flat timing reads the same +6.7 ps
-  inside it, so the margin is not needed there (``doc/plan.rst``).
+- The fit engine keeps +6.7 ps of hold after its setup ECO against the 18 ps
+  of hold margin that the plan gives each partition (``doc/plan.rst``, Clock
+  tree and budgets); flat timing reads the same +6.7 ps inside it, so the
+  margin is not needed there.
 - The partitions' output ports are driven by BUFx2 port buffers, so the
   top's ECO places 116 BUFx4 beside partition pins. Stronger port buffers
   need a partition rebuild, which has not been done. (A later trial with
