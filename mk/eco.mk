@@ -48,7 +48,9 @@ fit-check-final: fit-eco
 # capacitance from 32.5 to 40.2 fF by the new wires beside it.
 LSP_ECO_SLEW_MARGIN ?= 30
 LSP_ECO_CAP_MARGIN ?= 10
-LSP_ECO_ROUNDS ?= 3
+# The stamp run's top needed three rounds to end with nothing to repair; a
+# fourth is room for one more, and a round that finds nothing stops the ECO.
+LSP_ECO_ROUNDS ?= 4
 LSP_ECO_MAX_SLEW ?= 320
 LSP_ECO_CLOCK_REACH ?= 40
 eco_top_scripts = flow/scripts/eco_top.sh flow/scripts/eco_top_common.tcl flow/scripts/eco_top_repair.tcl \

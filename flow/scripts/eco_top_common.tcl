@@ -1,6 +1,6 @@
 # Shared by the steps of the top's repair ECO (eco_top.sh): the database
-# named by eco_db with the libraries, the func constraints and the helpers
-# that report the state of a round
+# named by eco_db with the libraries, the func constraints (eco_constraints)
+# and the helpers that report the state of a round
 
 # Global routing weighs layer resistance as the flow's does (ENABLE_RESISTANCE_AWARE)
 set ::lsp_res_aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
@@ -10,9 +10,22 @@ read_db $::env(RESULTS_DIR)/$eco_db.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-set ::clock_tree_built 1
-source $::env(LSP_SDC)
-set_propagated_clock [all_clocks]
+# The func constraints, read once the parasitics are: the port budgets
+# refer to the register nearest the mean clock arrival (at_mean_arrival),
+# which is chosen as the SDC is read. Read ahead of the parasitics, as the
+# ECO's steps used to, it was chosen on the pins' capacitance alone: on the
+# stamp run's top, u_stamps/trig_seen[2] at 298.7 ps (BC) in place of the
+# register at 273.5 ps that sign-off chooses, so the ECO read hold at the
+# pixel ports 25 ps better than sign-off (pix3_data[30]: +25.3 against
+# +0.0 ps) and left it unrepaired.
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  uplevel #0 {source $::env(LSP_SDC)}
+  set_propagated_clock [all_clocks]
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    utl::info FLW 986 "Port budgets of [lindex [split $key ,] 0] refer to [lindex [split $key ,] 1]"
+  }
+}
 set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) end]
 set block [ord::get_db_block]

@@ -10,6 +10,7 @@ source [file dirname [info script]]/eco_top_common.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$eco_db.spef
 }
+eco_constraints
 set placed $::env(RESULTS_DIR)/7_eco_r${round}_placed
 set none $::env(RESULTS_DIR)/7_eco_r${round}_none
 file delete -force $placed.odb $none

@@ -76,5 +76,6 @@ file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out.spef
 }
+eco_constraints
 report_state "Round $round, extracted"
 report_final
