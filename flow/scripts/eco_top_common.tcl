@@ -23,7 +23,7 @@ proc eco_constraints {} {
   uplevel #0 {source $::env(LSP_SDC)}
   set_propagated_clock [all_clocks]
   foreach {key pin} [array get ::clock_arrival::chosen] {
-    utl::info FLW 986 "Port budgets of [lindex [split $key ,] 0] refer to [lindex [split $key ,] 1]"
+    utl::info FLW 963 "Port budgets of [lindex [split $key ,] 0] refer to [lindex [split $key ,] 1]"
   }
 }
 set slow [lindex $::env(CORNERS) 0]
