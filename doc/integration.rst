@@ -380,9 +380,8 @@ Sign-off
 
 The current top (new stamp lookup and shift-mode reset constraints) gives
 SIGNOFF PASS at every level in the stamp run (``runs/stamp-run.rst``), and
-its flat timing misses hold at FF by 1.4 ps on lane 3's pixel ports
-(``pix3_data[30]``); release 1.1 and the hand-off views below are the ECO
-run's. In the ECO run (``runs/eco-run.rst``), one ``make signoff`` on an
+its flat timing passes (setup +1.3 ps at SS, hold +6.0 ps at FF,
+``runs/stamp-flat-timing.rst``); release 1.1 is the ECO run's. In the ECO run (``runs/eco-run.rst``), one ``make signoff`` on an
 emptied build gives SIGNOFF PASS at ``lsp_lane``, ``lsp_fit`` and ``lsp_top`` with
 ``--record``, and every own check passes: flat timing of the assembly with
 each partition's own netlist and parasitics (setup +8.1 ps at SS, hold

@@ -21,7 +21,7 @@ Each run is named by the database that it signed off. The solver was fed with th
      - power_mw
      - macro_power_mw
    * - lsp_top
-     - ``build/flow/lsp_top/results/7_eco.odb`` (1eda57e6d6ea)
+     - ``build/flow/lsp_top/results/7_eco.odb`` (a8f3218fd156)
      - PASS
      - 150.28
      - 148.19

@@ -83,3 +83,7 @@ stamp-top-eco-r2,947f33d,lsp_top,top ECO round 2 routed and extracted,-1.4,,8.5,
 stamp-top-eco-r3,947f33d,lsp_top,top ECO round 3 routed and extracted,12.3,,9.0,,0,,,31 new or resized cells; 0 router violations; the ECO's result
 stamp-top-signoff,464acad,lsp_top,signoff (routed; partitions as Liberty views),26.3,0.0,0.0,0,0,102340,15752,SIGNOFF PASS 29 passed (hold +0.025 ps); the shift SDC's false-path reason line added before the run; runs/stamp-run.rst
 stamp-top-flat,464acad,lsp_top,flat timing (all partitions as routed netlists),8.1,0.0,-1.4,,,,,FAIL: hold -1.4 ps at FF on pix3_data[30] into u_lane3 (func and shift)
+stamp-top-eco2-r1,164d54c,lsp_top,top ECO round 1 routed and extracted (constraints read after the parasitics),-12.1,,1.2,,0,,,before the ECO -45.2 / -7.7 ps; 606 new or resized cells; 0 router violations
+stamp-top-eco2-r2,164d54c,lsp_top,top ECO round 2 routed and extracted,1.3,,7.4,,0,,,203 new or resized cells; round 3 found nothing to repair; the ECO's result
+stamp-top-signoff2,164d54c,lsp_top,signoff (routed; partitions as Liberty views),1.3,0.0,7.4,0,0,102336,15769,SIGNOFF PASS 29 passed; runs/stamp-run.rst
+stamp-top-flat2,164d54c,lsp_top,flat timing (all partitions as routed netlists),1.3,0.0,6.0,,,,,PASS; hold +6.0 ps at FF on pix0_data[19] into u_lane0 (func and shift); runs/stamp-flat-timing.rst

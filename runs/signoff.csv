@@ -28,16 +28,16 @@ lsp_lane,synth_cells,17698
 lsp_lane,timed_endpoints,12818
 lsp_lane,wire_length_um,99008
 lsp_top,bench_line_cycles,512
-lsp_top,cell_area_um2,2517.44
+lsp_top,cell_area_um2,2518.42
 lsp_top,core_area_um2,102336
 lsp_top,die_area_um2,104204
 lsp_top,excepted_endpoints,360
 lsp_top,exceptions,17
-lsp_top,hold_slack_ns,2.5e-05
+lsp_top,hold_slack_ns,0.007351
 lsp_top,max_delays_ns,20.941
 lsp_top,period_ns,0.941
-lsp_top,power_mw,150.276
-lsp_top,setup_slack_ns,0.026291
+lsp_top,power_mw,150.277
+lsp_top,setup_slack_ns,0.001309
 lsp_top,synth_cells,8438
 lsp_top,timed_endpoints,14026
-lsp_top,wire_length_um,316685
+lsp_top,wire_length_um,316683

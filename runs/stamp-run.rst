@@ -175,6 +175,50 @@ checks.
      - 15:14
      - ``signoff run --record`` on 8 cores: SIGNOFF PASS, 29 passed,
        +8.1 / +6.7 ps; its rows equal the committed ones
+   * - ``make top-eco`` from round 1, constraints read after the
+       parasitics (commits 71d12c4, 164d54c), round 1 repair
+     - 16:48
+     - the port budgets refer to
+       ``u_stamps/g_spot[0].u_fifo/g_slot[3].stamp[29]``; before the ECO
+       setup -45.2 ps at WC, hold -7.7 ps at BC; 4 output ports, 110
+       partition outputs and 68 clock pins buffered; 606 new or resized
+       cells, 1,182 nets to reroute; estimated +10.2 / +10.0 ps
+   * - round 1 route and extraction
+     - 17:22
+     - 8,745, 1,156, 717, 8, 2, 2 and 0 violations; extracted setup
+       -12.1 ps at WC, hold +1.2 ps at BC
+   * - round 2 repair, route and extraction
+     - 17:56
+     - 203 new or resized cells, 404 nets; 8,690 violations in the first
+       pass and 0 at the end; extracted setup +1.3 ps at WC
+       (``u_record/lookup_spot[0]`` into ``u_record/g_entry[0].stamp[22]``),
+       hold +7.4 ps at BC (``pix0_data[19]`` into ``u_lane0``), no slew or
+       capacitance miss
+   * - round 3 repair
+     - 17:56
+     - nothing left to repair; round 2's result is the ECO's; 1 h 09 min
+       for the ECO on 12 threads
+   * - own checks on the new top
+     - 18:07
+     - ``make flow-check-final`` passes (SLVT 0.38%, 2.81%, 0.72%);
+       ``make scan-sim``: 16 chains, 19,362 flip-flops, none failing,
+       longest 1,309; ``make xcheck-sim`` and ``make read-latency``
+       (5 cycles at every lane) pass
+   * - ``signoff run --record``, ``lsp_top``, third
+     - 18:29
+     - SIGNOFF PASS, 29 passed; setup +1.3 ps (SS), hold +7.4 ps (FF),
+       both modes, on the same two paths as the ECO's extraction; 8,438
+       synthesized cells, 7,822 logic cells, 150.3 mW; coverage, mutants,
+       lvs and drc (219 of 1,095 windows) as in the second run
+   * - ``make flat-timing``
+     - 18:35
+     - PASS: setup +1.3 ps (SS, func, the same path), +143.8 ps in shift;
+       hold +6.0 ps at FF in both modes (``pix0_data[19]`` into
+       ``u_lane0/u_framing/pix_data_q[19]``), lane 3's pixel ports at
+       +7.1 ps and more (``runs/stamp-flat-timing.rst``)
+   * - ``make ir-sum``
+     - 18:35
+     - PASS: summed drop at most 1.289% (VDD) and 1.138% (VSS)
 
 Where it stands
 ---------------
@@ -186,7 +230,8 @@ changed: the paths from the fit result through the stamp FIFOs into the
 record unit's entries (and the no-trigger counter behind the output
 register) were at +10 ps at global route, came out at -45.2 ps after
 detailed routing and at -23.3 ps after the first ECO round, where the ECO
-run's top had +46.7 ps and +30.2 ps.
+run's top had +46.7 ps and +30.2 ps (the first ECO; the figures of the
+ECO that the top now has are in the last rows of the table).
 
 Where the cells sit was read from the routed top before the ECO (``6_final.odb``, worst path at WC with its parasitics, in a
 one-thread OpenROAD session outside the flow). The worst path, -45.2 ps,
@@ -201,16 +246,31 @@ for spots 0 to 3), so the offers from lanes 2 and 3 do not pull them
 east. The distance is between the lookup register at
 the east end of the record unit and spot 0's FIFO at its west end.
 
-The ECO's three rounds close the stamp paths: round 3's extraction has
-setup +12.3 ps at WC and the top's sign-off +26.3 ps at SS. The hold at
-the pixel ports is what is left. The top's sign-off, which times the lanes
-as their Liberty views, has +0.0 ps at FF, and flat timing, which times
-them as their routed netlists, misses by 1.4 ps on ``pix3_data[30]`` into
-lane 3's input register (the ECO run's top had +7.9 and +6.5 ps there).
-The path leaves the top's port buffer and four hold buffers inside lane 3;
-the capture clock reaches lane 3's register 46 ps after the top's register
-that the port budget refers to. Another ECO round on the top, with the
-flat hold at these ports as its target, has not run.
+The port budgets at the top refer to the register nearest the mean clock
+arrival, which ``at_mean_arrival`` chooses as the constraints are read. The
+ECO's steps used to read them ahead of the parasitics, so the choice was
+made on the pins' capacitance alone: ``u_stamps/trig_seen[2]``, at
+298.7 ps at BC once extracted, where sign-off, reading them after the
+parasitics, chooses ``u_record/g_entry[7].word[63]`` at 273.5 ps. The ECO
+therefore read hold at the pixel ports 25 ps better than sign-off did: on
+the first ECO's result, ``pix3_data[30]`` into ``u_lane3`` had +25.3 ps in
+the ECO's own session and +0.0 ps in sign-off, with the same lane view
+and capture clock, and was never repaired. Flat timing, which times the lane
+as its routed netlist, read 1.4 ps less again (-1.4 ps). Read after the
+parasitics in each repair step and after each extraction, the ECO chooses
+the register that sign-off does and its figures equal sign-off's: round 2's
+extraction and the top's sign-off both have setup +1.3 ps and hold
++7.4 ps, and flat timing +1.3 ps and +6.0 ps.
+
+The new ECO ended after two rounds, since it repairs while a slack is
+negative and round 2's extraction left none; its thinnest setup is the
+stamp path above at +1.3 ps. The first ECO's third round ended at +12.3 ps
+(+26.3 ps in sign-off) on the same path, after a second round at -1.4 ps.
+
+The flow's own steps before the ECO (the top's repair after the tree and
+the stock stages) read the constraints ahead of the parasitics as well, so
+their port budgets refer to a register chosen on the pins' capacitance;
+only the ECO and sign-off choose on the extracted clock tree.
 
 Register bits that no table lists
 ---------------------------------

@@ -23,24 +23,23 @@ chip integration in `doc/integration.rst`, and the review table in
 
 ## Status
 
-**Open.** Every level gives SIGNOFF PASS on the current RTL and
-constraints, and flat timing misses hold by 1.4 ps at FF. The stamp run
+**Signed off, with open items below.** Every level gives SIGNOFF PASS on
+the current RTL and constraints, and flat timing passes. The stamp run
 (`runs/stamp-run.rst`) rebuilt every level on an empty `build/` on a new
 machine, with the top's new stamp lookup (commit efcbe5e,
 `rtl/lsp_top_stamp_fifo.sv`) and shift-mode reset constraints (c095b7d,
 with its reason line at 55ea744). Partitions from commit cc33070, whose
 partition inputs are those of every later commit; the top's flow at
-947f33d; the top's sign-off and own checks at 464acad with the SDC line of
-55ea744. `lsp_lane` (28 passed), `lsp_fit` (29 passed, both again with the
-bench's register bits unmasked) and `lsp_top` (29 passed) give SIGNOFF
-PASS with `--record`. The top's ECO took three rounds (setup +12.3 ps, hold
-+9.0 ps in its own extraction). `make flow-check-final`, `scan-sim` (the
-chip, both reset ports toggling while it shifts), `xcheck-sim`,
-`read-latency` and `ir-sum` pass. `make flat-timing` fails: hold -1.4 ps at
-FF in both modes on `pix3_data[30]` into lane 3's input register, and four
-more of lane 3's pixel ports at -0.9 to -0.7 ps. Release 1.1 has the
-earlier top; `make handoff` has not run on the stamp run's databases.
-`signoff/pending` is empty.
+947f33d; the top's ECO, sign-off and own checks at 164d54c, whose ECO
+reads the constraints after the parasitics. `lsp_lane` (28 passed),
+`lsp_fit` (29 passed, both with the bench's register bits unmasked) and
+`lsp_top` (29 passed) give SIGNOFF PASS with `--record`. The top's ECO
+took two rounds, and its extraction equals the top's sign-off: setup
++1.3 ps, hold +7.4 ps. `make flat-timing` passes (setup +1.3 ps at SS,
+hold +6.0 ps at FF, `runs/stamp-flat-timing.rst`), as do
+`make flow-check-final`, `scan-sim` (the chip, both reset ports toggling
+while it shifts), `xcheck-sim`, `read-latency` and `ir-sum`. Release 1.1
+has the earlier top. `signoff/pending` is empty.
 
 The ECO run (`runs/eco-run.rst`), one `make signoff` on an emptied `build/`
 in a clean clone at commit 414e5da with the top's earlier RTL, gave SIGNOFF
@@ -79,8 +78,11 @@ The runs behind the design's history:
 
 - **Stamp run** (`runs/stamp-run.rst`): every level rebuilt on an empty
   build on a new machine with the top's new stamp lookup and shift
-  constraints; SIGNOFF PASS at every level, flat timing missing hold by
-  1.4 ps at FF (see Status).
+  constraints; SIGNOFF PASS at every level. Its first top ECO chose the
+  port budgets' reference register before the parasitics were read and
+  left lane 3's pixel ports at +0.0 ps in sign-off and -1.4 ps in flat
+  timing; read after them (71d12c4), the ECO's figures equal sign-off's,
+  and flat timing passes (see Status).
 
 Release 1.1 (`doc/release.rst`) is made from the ECO run: `signoff run
 --release` on its databases, each level with its own `--out`, gives SIGNOFF
@@ -92,14 +94,14 @@ frozen (`doc/plan.rst`, RTL freeze).
 |---|---|---|---|
 | core clock, lane | 941 ps at SS with 5% OCV, hold at FF | setup +32.4 ps (SS), hold +14.1 ps (FF), both modes, extracted | `signoff run --record`, lane, ECO run (the release and views runs gave the same) |
 | core clock, fit engine | same | setup +8.1 ps (SS), hold +6.7 ps (FF), after the setup ECO | `signoff run --record`, fit, ECO run (the same as the release and views runs) |
-| core clock, top | same | setup +26.3 ps (SS), hold +0.025 ps (FF), both modes, extracted, partitions as their Liberty views | `signoff run --record`, top, stamp run |
-| flat timing | same, all five partition instances | **missed**: hold -1.4 ps (FF, func and shift, `pix3_data[30]` into `u_lane3`); setup +8.1 ps (SS, func, inside the fit engine), shift +142.4 ps | `make flat-timing`, stamp run (`runs/stamp-run.rst`) |
+| core clock, top | same | setup +1.3 ps (SS), hold +7.4 ps (FF), both modes, extracted, partitions as their Liberty views | `signoff run --record`, top, stamp run |
+| flat timing | same, all five partition instances | setup +1.3 ps (SS, func, the record unit's stamp path), shift +143.8 ps; hold +6.0 ps (FF, func and shift, `pix0_data[19]` into `u_lane0`) | `make flat-timing`, stamp run (`runs/stamp-flat-timing.rst`) |
 | throughput | one record per spot per 512 cycles | `line_cycles` 512 (four lanes at full rate, 512-pixel windows) | bench `test=workload`, stamp run |
 | bench | every run passes, RTL and netlists | every bench run and every routed-netlist run of every level passes (bench and gatesim checks) | `signoff run`, every level, stamp run |
 | coverage | 90% lines and branches | lane 99.3% / 98.1%, fit 98.1% / 97.3%, top 98.5% / 97.6% | `signoff run`, ECO run (top: stamp run) |
 | mutants | 85% of 30, 70% of 20 in control | lane 27 and 19, fit 29 and 18, top 28 and 19 (default draw) | `signoff run`, ECO run (top: stamp run) |
 | cells | lane 18,000, fit 27,000, top 8,500 (estimates) | logic cells of the final netlists: lane 16,663, fit 44,246 (at `PIXELS_PER_CYCLE` = 4), top 7,822 (8,438 synthesized) | `signoff run`, ECO run (top: stamp run) |
-| SLVT share | at most 25% | lane 0.38%, fit 2.81%, top 0.75% (routed) | `make flow-check-final`, stamp run |
+| SLVT share | at most 25% | lane 0.38%, fit 2.81%, top 0.72% (routed) | `make flow-check-final`, stamp run |
 | line-buffer read latency | at most 6 cycles, farthest lane | 5 cycles for every lane, routed netlists | `make read-latency`, stamp run |
 | scan | every chain shifts | 16 chains, 19,362 flip-flops, none failing, longest 1,309, with both reset ports toggling | `make scan-sim`, stamp run |
 | four-state reset | no control output unknown | none unknown at the top's outputs or the partitions' control pins | `make xcheck-sim`, stamp run |
@@ -109,16 +111,13 @@ frozen (`doc/plan.rst`, RTL freeze).
 | DRC, LVS | clean | every level passes; the kit's deck runs on the windows that sign-off draws (lane 37 of 182, fit 42 of 208, top 219 of 1,095) and finds no marker beyond the rules that stock blocks break, in the default draw and, in the ECO run, two more (`--seed 2`, `--seed 3`) | `signoff run`, stamp run (the extra draws: ECO run, `runs/eco-run.rst`) |
 
 Open items:
-- Flat timing misses hold at FF by 1.4 ps on `pix3_data[30]` into lane 3's
-  input register, and by 0.9 to 0.7 ps on four more of lane 3's pixel
-  ports, in func and shift (stamp run). The top's sign-off, which times the
-  lanes as their Liberty views, has +0.025 ps there. The capture clock
-  reaches lane 3's register 46 ps after the top register that the port
-  budget refers to. An ECO round on the top with the flat hold at these
-  ports as its target has not run, and release 1.1 has the earlier top.
+- The top's thinnest setup is +1.3 ps at SS, in sign-off and in flat
+  timing, on the stamp path from the record unit's lookup register into
+  its entry registers (next item). The ECO repairs while a slack is
+  negative, so it stopped there.
 - The stamp paths (the record unit's lookup register at x 269 um, spot 0's
-  FIFO at x 110 to 136 um, the entry register at x 185 um) needed three
-  ECO rounds on the new top: -45.2 ps before the ECO, +12.3 ps after it
+  FIFO at x 110 to 136 um, the entry register at x 185 um) needed two
+  ECO rounds on the new top: -45.2 ps before the ECO, +1.3 ps after it
   (`runs/stamp-run.rst`). The placement that puts the lookup register by
   the fit engine, away from the FIFOs, has not been changed.
 - The bench now checks the register bits that no table lists (bits 15 to 3
@@ -137,8 +136,8 @@ Open items:
   no run covered every window.
 - The top's rtl check rests 4 of its 9,501 compare points (in the ring
   root's accumulator) on 20,000 random cycles, not a proof.
-- Each ECO round routes the whole top again (36 to 38 minutes on 12
-  threads). The new top needed three rounds (2 h 2 min), since the reroute
+- Each ECO round routes the whole top again (33 to 38 minutes on 12
+  threads). The new top needed two rounds (1 h 9 min), since the reroute
   moves the slew and delay of untouched nets (in the ECO run's trials the
   99th percentile of slew moved 1.11 to 1.17 times, at most 1.56).
 - The top's ECO puts BUFx4 (110 on the new top, 116 in the ECO run) beside partition pins whose nets would read
@@ -147,8 +146,14 @@ Open items:
   top's global route against 70, because the top's placement repair then
   inserted 475 fewer buffers and left the read buses as long wires; the
   cause is the top's repair margin, which has not been changed.
-- The thinnest hold is at lane 3's pixel ports (item above); the ECO's own
-  extraction, which times the lanes as their views, has +9.0 ps at BC.
+- The thinnest hold is at the pixel ports: +7.4 ps at FF in the top's
+  sign-off and the ECO's extraction, which time the lanes as their views,
+  and +6.0 ps in flat timing (`pix0_data[19]` into lane 0).
+- The top's flow before the ECO (its repair after the tree and the stock
+  stages) reads the constraints ahead of the parasitics, so its port
+  budgets refer to a register chosen on the pins' capacitance alone; only
+  the ECO and sign-off choose it on the extracted clock tree
+  (`runs/stamp-run.rst`, Where it stands).
 - The partitions' views take their setup and hold values from the
   partitions' own paths, because OpenSTA's `write_timing_model` does not
   apply `set_timing_derate`: its figures sat 7 to 27 ps optimistic at every
@@ -225,7 +230,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys
 | `make lane-check`, `fit-check`, `top-check` | holds a placed level to the floorplan and scan targets |
 | `make lane-final`, `fit-final`, `top-final` | the level through the clock tree, routing, fill and GDS (`build/flow/LEVEL/results/6_final.*`); the partitions' abstracts and Liberty views by `lane-views`, `fit-views` (setup and hold as tables on the input slew, from the partition's own paths) |
 | `make fit-eco` | the setup ECO on the routed fit engine (useful skew on the pair-sum registers), into `build/flow/lsp_fit/results/7_eco.*`, which the fit engine's views, sign-off and the top use |
-| `make top-eco` | the repair ECO on the routed top (in its first round a buffer beside each output port at the end of a long wire, each weakly driven partition output and each far clock pin; slew 30% under the limit, capacitance, hold and setup with the routed parasitics, new and changed nets estimated as placed; in at most four rounds until nothing is left; each round's repair and routing in OpenROAD sessions of their own, every net routed again from its guides; `flow/scripts/eco_top.sh`), into `build/flow/lsp_top/results/7_eco.*`, which the top's sign-off judges |
+| `make top-eco` | the repair ECO on the routed top (in its first round a buffer beside each output port at the end of a long wire, each weakly driven partition output and each far clock pin; slew 30% under the limit, capacitance, hold and setup with the routed parasitics, the constraints read after them so that the port budgets refer to the register that sign-off chooses, new and changed nets estimated as placed; in at most four rounds until nothing is left; each round's repair and routing in OpenROAD sessions of their own, every net routed again from its guides; `flow/scripts/eco_top.sh`), into `build/flow/lsp_top/results/7_eco.*`, which the top's sign-off judges |
 | `make flow-check-final` | the floorplan, scan and SLVT check on the routed levels |
 | `make scan-sim` | scan shift simulation through every chain of the assembled netlists |
 | `make xcheck-sim` | four-state netlist simulation (Icarus): no control output unknown after reset |
