@@ -12,12 +12,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The func constraints, read once the parasitics are: the port budgets
 # refer to the register nearest the mean clock arrival (at_mean_arrival),
-# which is chosen as the SDC is read. Read ahead of the parasitics, as the
-# ECO's steps used to, it was chosen on the pins' capacitance alone: on the
-# stamp run's top, u_stamps/trig_seen[2] at 298.7 ps (BC) in place of the
-# register at 273.5 ps that sign-off chooses, so the ECO read hold at the
-# pixel ports 25 ps better than sign-off (pix3_data[30]: +25.3 against
-# +0.0 ps) and left it unrepaired.
+# which is chosen as the SDC is read. Ahead of the parasitics it would be
+# chosen on the pins' capacitance alone: on the stamp run's top that was
+# u_stamps/trig_seen[2], at 298.7 ps (BC) once extracted, where sign-off
+# chooses a register at 273.5 ps, and hold at the pixel ports then read
+# 25 ps better than in sign-off (pix3_data[30]: +25.3 against +0.0 ps).
 proc eco_constraints {} {
   set ::clock_tree_built 1
   uplevel #0 {source $::env(LSP_SDC)}
