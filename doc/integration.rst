@@ -381,7 +381,8 @@ Sign-off
 The current top (new stamp lookup and shift-mode reset constraints) gives
 SIGNOFF PASS at every level in the stamp run (``runs/stamp-run.rst``), and
 its flat timing passes (setup +1.3 ps at SS, hold +6.0 ps at FF,
-``runs/stamp-flat-timing.rst``); release 1.1 is the ECO run's. In the ECO run (``runs/eco-run.rst``), one ``make signoff`` on an
+``runs/stamp-flat-timing.rst``), and ``make handoff`` passes on its
+databases; release 1.1 is the ECO run's. In the ECO run (``runs/eco-run.rst``), one ``make signoff`` on an
 emptied build gives SIGNOFF PASS at ``lsp_lane``, ``lsp_fit`` and ``lsp_top`` with
 ``--record``, and every own check passes: flat timing of the assembly with
 each partition's own netlist and parasitics (setup +8.1 ps at SS, hold

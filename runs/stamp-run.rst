@@ -219,6 +219,10 @@ checks.
    * - ``make ir-sum``
      - 18:35
      - PASS: summed drop at most 1.289% (VDD) and 1.138% (VSS)
+   * - ``make handoff``
+     - 18:54
+     - PASS, 31 files in ``build/handoff/MANIFEST.txt`` in 742 s; the top's
+       timing models read worst setup +1.3 ps (slow) and hold +7.5 ps (fast)
 
 Where it stands
 ---------------

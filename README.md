@@ -38,8 +38,8 @@ took two rounds, and its extraction equals the top's sign-off: setup
 +1.3 ps, hold +7.4 ps. `make flat-timing` passes (setup +1.3 ps at SS,
 hold +6.0 ps at FF, `runs/stamp-flat-timing.rst`), as do
 `make flow-check-final`, `scan-sim` (the chip, both reset ports toggling
-while it shifts), `xcheck-sim`, `read-latency` and `ir-sum`. Release 1.1
-has the earlier top. `signoff/pending` is empty.
+while it shifts), `xcheck-sim`, `read-latency`, `ir-sum` and `handoff`.
+Release 1.1 has the earlier top. `signoff/pending` is empty.
 
 The ECO run (`runs/eco-run.rst`), one `make signoff` on an emptied `build/`
 in a clean clone at commit 414e5da with the top's earlier RTL, gave SIGNOFF
