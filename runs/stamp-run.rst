@@ -223,6 +223,11 @@ checks.
      - 18:54
      - PASS, 31 files in ``build/handoff/MANIFEST.txt`` in 742 s; the top's
        timing models read worst setup +1.3 ps (slow) and hold +7.5 ps (fast)
+   * - ``signoff run --release``, ``lsp_top``, with its own ``--out``
+     - 19:15
+     - SIGNOFF PASS, 30 passed, its ``record`` check matching
+       ``runs/signoff.csv``; no release was made from it (release 1.1 stays
+       the ECO run's)
 
 Where it stands
 ---------------
