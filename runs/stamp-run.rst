@@ -228,6 +228,14 @@ checks.
      - SIGNOFF PASS, 30 passed, its ``record`` check matching
        ``runs/signoff.csv``; no release was made from it (release 1.1 stays
        the ECO run's)
+   * - ``make top-eco`` again at 26302ed (a comment changed in
+       ``eco_top_common.tcl``)
+     - 20:36
+     - the same figures at every step (round 1 -12.1 / +1.2 ps, round 2
+       +1.3 / +7.4 ps, round 3 nothing to repair); ``7_eco.v`` and
+       ``7_eco.def`` byte for byte equal to the first result's; the SPEF's
+       hash differs, and its ``*DATE`` line changes with each write (the
+       first SPEF was not kept, so the rest was not compared)
 
 Where it stands
 ---------------

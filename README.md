@@ -31,7 +31,8 @@ machine, with the top's new stamp lookup (commit efcbe5e,
 with its reason line at 55ea744). Partitions from commit cc33070, whose
 partition inputs are those of every later commit; the top's flow at
 947f33d; the top's ECO, sign-off and own checks at 164d54c, whose ECO
-reads the constraints after the parasitics. `lsp_lane` (28 passed),
+reads the constraints after the parasitics (the ECO repeated at 26302ed
+gave the same netlist and DEF byte for byte). `lsp_lane` (28 passed),
 `lsp_fit` (29 passed, both with the bench's register bits unmasked) and
 `lsp_top` (29 passed) give SIGNOFF PASS with `--record`. The top's ECO
 took two rounds, and its extraction equals the top's sign-off: setup
@@ -39,7 +40,9 @@ took two rounds, and its extraction equals the top's sign-off: setup
 hold +6.0 ps at FF, `runs/stamp-flat-timing.rst`), as do
 `make flow-check-final`, `scan-sim` (the chip, both reset ports toggling
 while it shifts), `xcheck-sim`, `read-latency`, `ir-sum` and `handoff`.
-Release 1.1 has the earlier top. `signoff/pending` is empty.
+`signoff run --release` on the top, with its own `--out`, gives SIGNOFF
+PASS (30 passed); no release was made from it, and release 1.1 has the
+earlier top. `signoff/pending` is empty.
 
 The ECO run (`runs/eco-run.rst`), one `make signoff` on an emptied `build/`
 in a clean clone at commit 414e5da with the top's earlier RTL, gave SIGNOFF
