@@ -275,7 +275,11 @@ the ECO's own session and +0.0 ps in sign-off, with the same lane view
 and capture clock, and was never repaired. Flat timing, which times the lane
 as its routed netlist, read 1.4 ps less again (-1.4 ps). Read after the
 parasitics in each repair step and after each extraction, the ECO chooses
-the register that sign-off does and its figures equal sign-off's: round 2's
+on the extracted clock tree as sign-off does (a register nearest the mean
+at both of its corners, where sign-off chooses one a corner:
+``u_record/g_entry[1].stamp[24]`` in the ECO's last extraction,
+``g_entry[3].stamp[24]`` at SS and ``g_entry[6].stamp[31]`` at FF in
+sign-off), and its figures equal sign-off's: round 2's
 extraction and the top's sign-off both have setup +1.3 ps and hold
 +7.4 ps, and flat timing +1.3 ps and +6.0 ps.
 

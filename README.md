@@ -233,7 +233,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys
 | `make lane-check`, `fit-check`, `top-check` | holds a placed level to the floorplan and scan targets |
 | `make lane-final`, `fit-final`, `top-final` | the level through the clock tree, routing, fill and GDS (`build/flow/LEVEL/results/6_final.*`); the partitions' abstracts and Liberty views by `lane-views`, `fit-views` (setup and hold as tables on the input slew, from the partition's own paths) |
 | `make fit-eco` | the setup ECO on the routed fit engine (useful skew on the pair-sum registers), into `build/flow/lsp_fit/results/7_eco.*`, which the fit engine's views, sign-off and the top use |
-| `make top-eco` | the repair ECO on the routed top (in its first round a buffer beside each output port at the end of a long wire, each weakly driven partition output and each far clock pin; slew 30% under the limit, capacitance, hold and setup with the routed parasitics, the constraints read after them so that the port budgets refer to the register that sign-off chooses, new and changed nets estimated as placed; in at most four rounds until nothing is left; each round's repair and routing in OpenROAD sessions of their own, every net routed again from its guides; `flow/scripts/eco_top.sh`), into `build/flow/lsp_top/results/7_eco.*`, which the top's sign-off judges |
+| `make top-eco` | the repair ECO on the routed top (in its first round a buffer beside each output port at the end of a long wire, each weakly driven partition output and each far clock pin; slew 30% under the limit, capacitance, hold and setup with the routed parasitics, the constraints read after them so that the port budgets' reference register is chosen on the extracted clock tree as in sign-off, new and changed nets estimated as placed; in at most four rounds until nothing is left; each round's repair and routing in OpenROAD sessions of their own, every net routed again from its guides; `flow/scripts/eco_top.sh`), into `build/flow/lsp_top/results/7_eco.*`, which the top's sign-off judges |
 | `make flow-check-final` | the floorplan, scan and SLVT check on the routed levels |
 | `make scan-sim` | scan shift simulation through every chain of the assembled netlists |
 | `make xcheck-sim` | four-state netlist simulation (Icarus): no control output unknown after reset |
