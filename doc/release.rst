@@ -122,6 +122,17 @@ Changes since release 1.0
 Known misses and weaknesses
 ---------------------------
 
+- Two defects of this release are repaired in the current design (the stamp
+  run, ``runs/stamp-run.rst``), which is not released. The top of this
+  release matches a record to its stamp entry by the 8-bit sequence number
+  alone, so a record takes the stamp and ``no_trigger`` bit of the line that
+  its spot opened 256 lines after its own when that many lines of the spot
+  open before its fit result arrives (repaired at efcbe5e). Its shift
+  constraints (``constraints/lsp_top.shift.sdc``, and the hand-off SDCs made
+  from them) set a false hold path and a 5 ns maximum delay from ``rst_n``
+  and ``ring_rst_n`` for their synchronizers, but ``test_mode`` bypasses the
+  synchronizers in that mode, so hold from these ports is not timed in this
+  release (repaired at c095b7d and 55ea744).
 - The thinnest hold is at a pixel port, ``pix3_data[37]`` into ``u_lane3``
   at FF: +6.5 ps in flat timing, +7.9 ps in the top's sign-off.
 - The fit engine keeps +6.7 ps of hold after its setup ECO against the 18 ps
