@@ -421,7 +421,7 @@ zero and ignore writes.
      - ``SHORT_COUNT``
      - read, write clears
      - 0
-     - short lines
+     - lines closed short, dropped ones included
    * - 5
      - ``DROP_BEATS``
      - read, write clears

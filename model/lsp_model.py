@@ -491,12 +491,14 @@ def run_lane(lane, entries, images, config, intervals, choice, optional_lines=()
         line.complete = complete
         if (lane, line.sol) in dropped_lines:
             events.append(Event(t, t + 8, lane, DROP_LINES, 'add', 1))
+            if not complete:
+                events.append(Event(t, t + 8, lane, SHORT_COUNT, 'add', 1))
             return
         droppable = (lane, line.sol) in optional_lines
         if droppable:
             events.append(Event(t, t + 8, lane, DROP_LINES, 'add', 1, optional=True))
         if not complete:
-            events.append(Event(t, t + 8, lane, SHORT_COUNT, 'add', 1, optional=droppable))
+            events.append(Event(t, t + 8, lane, SHORT_COUNT, 'add', 1))
             lines.append(line)
             return
         dark = config.calibration(lane, 1, line.sol)

@@ -294,7 +294,7 @@ class Lane(unittest.TestCase):
         drops = [e for e in outcome.events if e.addr == m.DROP_LINES]
         self.assertEqual([(e.low, e.optional) for e in drops], [(832, False), (842, False)])
         shorts = [e for e in outcome.events if e.addr == m.SHORT_COUNT]
-        self.assertEqual(len(shorts), 2)
+        self.assertEqual(len(shorts), 4)
 
     def test_tables_kept(self):
         entries = [m.LineEntry(0, 1200, 0)]
