@@ -59,7 +59,7 @@ signoff-levels:
 # its step. The checks on the flow's results run beside the top's sign-off;
 # flat timing and the summed drop read the sign-off runs, so they come after
 # the top's.
-signoff_own_checks = flow-check-final scan-sim xcheck-sim read-latency
+signoff_own_checks = flow-check-final scan-sim xcheck-sim read-latency counter-sim
 signoff_after_checks = flat-timing ir-sum
 
 # $(1) step, $(2) prerequisite, $(3) checks

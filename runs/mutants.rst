@@ -66,7 +66,10 @@ Survivors that no port can show
   ahead, and no traffic found waited more than 386 of the 480 cycles. This is
   an argument and a search, not a proof.
 - Bit 15 of ``OVERRUN_COUNT`` and the saturation of ``DROP_LINES``: they need
-  32,768 overruns or 65,535 dropped lines, far beyond a bench run.
+  32,768 overruns or 65,535 dropped lines, far beyond a sign-off bench run.
+  ``make counter-sim`` drives ``DROP_LINES`` and the other counters past
+  65,535 in long runs of their own (``runs/counter-sim.rst``). No legal
+  traffic gives an overrun, so bit 15 of ``OVERRUN_COUNT`` stays unreached.
 
 The seed-3 control survivors of the fit engine (ring node, back end, window
 and register unit) were not analysed; that draw passes at 15 of 20.
