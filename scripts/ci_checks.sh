@@ -41,6 +41,9 @@ check top-early signoff run signoff/lsp_top.toml --early build/flow/lsp_top/resu
 check fit-floorplan-check make fit-check-gplace
 check mutant-proof-test make mutant-proof-test
 check mutant-proof-10 make mutant-proof-10
+check wait-proof-test make wait-proof-test
+check wait-proof-backend make wait-proof-backend
+check counter-sim make counter-sim
 
 echo
 if ((failed > 0)); then
