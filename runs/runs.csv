@@ -87,3 +87,6 @@ stamp-top-eco2-r1,164d54c,lsp_top,top ECO round 1 routed and extracted (constrai
 stamp-top-eco2-r2,164d54c,lsp_top,top ECO round 2 routed and extracted,1.3,,7.4,,0,,,203 new or resized cells; round 3 found nothing to repair; the ECO's result
 stamp-top-signoff2,164d54c,lsp_top,signoff (routed; partitions as Liberty views),1.3,0.0,7.4,0,0,102336,15769,SIGNOFF PASS 29 passed; runs/stamp-run.rst
 stamp-top-flat2,164d54c,lsp_top,flat timing (all partitions as routed netlists),1.3,0.0,6.0,,,,,PASS; hold +6.0 ps at FF on pix0_data[19] into u_lane0 (func and shift); runs/stamp-flat-timing.rst
+stamp-lane-signoff3,2e2b780,lsp_lane,signoff (routed) with the cases that check SHORT_COUNT exactly,32.4,0.0,14.1,0,0,15266.7,,SIGNOFF PASS 28 passed; runs/signoff.csv rows unchanged; drc --seed 2 and --seed 3 PASS; runs/stamp-run.rst
+stamp-fit-signoff3,2e2b780,lsp_fit,signoff (routed; setup ECO) with the same cases,8.1,0.0,6.7,0,0,17915.3,,SIGNOFF PASS 29 passed; rows unchanged; drc --seed 2 and --seed 3 PASS
+stamp-top-signoff3,2e2b780,lsp_top,signoff (routed; partitions as Liberty views) with the same cases,1.3,0.0,7.4,0,0,102336,15769,SIGNOFF PASS 29 passed; rows unchanged; drc --seed 2 and --seed 3 PASS; runs/stamp-run.rst

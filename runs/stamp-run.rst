@@ -321,3 +321,46 @@ it with the new ones:
 With the new expectations the sign-offs of ``lsp_lane`` (11:29), ``lsp_top``
 (14:57) and ``lsp_fit`` (15:14) in the table above passed, bench and gatesim
 included.
+
+Short lines that are dropped
+----------------------------
+
+The RTL counts a short line in ``SHORT_COUNT`` also when the lane drops it,
+and the reference model did not, so the cases masked the low bits of
+``SHORT_COUNT`` wherever such a line might have come before a read. The
+interface now says that every line closed short is counted, the model counts
+it so (commit b8b520f), and ``make cases`` wrote new ring expectations for
+the centroid case (eight reads, mask ``fff0`` to ``ffff``, value ``0008``)
+and the errors case (one read). Nothing else in the cases changed.
+
+The three levels were then signed off again on the same databases, each with
+``--record``, and every row of ``runs/signoff.csv`` came out unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - wall time
+   * - ``lsp_lane`` (``-j 4``)
+     - SIGNOFF PASS, 28 passed, bench 16 of 16 and gatesim 24 of 24
+     - 13 min 16 s
+   * - ``lsp_fit`` (``-j 4``)
+     - SIGNOFF PASS, 29 passed
+     - 21 min 56 s
+   * - ``lsp_top`` (``-j 10``)
+     - SIGNOFF PASS, 29 passed, setup +1.3 ps and hold +7.4 ps as before
+     - 21 min 48 s
+
+The lane and fit runs shared the machine with the two drc draws below.
+
+Further drc draws
+-----------------
+
+``signoff run signoff/LEVEL.toml --only drc`` with ``--seed 2`` and with
+``--seed 3`` (each ``-j 3`` and its own ``--out``) ran the kit's deck on two
+more draws of windows at every level: 219 of the top's 1,095 (57 and 59
+minutes, beside the partitions' sign-offs), and the partitions' sampled
+windows (lane 5 minutes, fit engine 8 minutes a draw). All six passed, with
+no marker beyond the rules that stock blocks break, so three draws have
+passed at each level on the stamp run's layouts. No run covered every window.

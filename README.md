@@ -42,7 +42,13 @@ hold +6.0 ps at FF, `runs/stamp-flat-timing.rst`), as do
 while it shifts), `xcheck-sim`, `read-latency`, `ir-sum` and `handoff`.
 `signoff run --release` on the top, with its own `--out`, gives SIGNOFF
 PASS (30 passed); no release was made from it, and release 1.1 has the
-earlier top. `signoff/pending` is empty.
+earlier top. `signoff/pending` is empty. After the reference model came
+to count a dropped short line in `SHORT_COUNT`, as the RTL does, the three
+levels were signed off again at commit 2e2b780 on the same databases
+(SIGNOFF PASS, every row of `runs/signoff.csv` unchanged), and two more drc
+draws passed at every level (`runs/stamp-run.rst`). `make counter-sim`
+drives every register counter that legal traffic reaches past 65,535 on
+the RTL (`runs/counter-sim.rst`).
 
 The ECO run (`runs/eco-run.rst`), one `make signoff` on an emptied `build/`
 in a clean clone at commit 414e5da with the top's earlier RTL, gave SIGNOFF
@@ -110,8 +116,9 @@ frozen (`doc/plan.rst`, RTL freeze).
 | four-state reset | no control output unknown | none unknown at the top's outputs or the partitions' control pins | `make xcheck-sim`, stamp run |
 | outline | 5:1 strip at 54% and 52%, channels at most 12 um | 722.736 x 144.18 um (5.01:1), channels 11.988 um, 4 south rows for the pixel-port buffers | `doc/plan.rst`, `signoff run` |
 | static IR drop | 2% per rail (0.5% per partition, 1.5% top) | lane 0.22%, fit 0.17%; summed per partition and rail at most 1.29% (VDD, lane 0) and 1.14% (VSS) | `signoff run`, `make ir-sum`, stamp run (`runs/ir.rst`) |
+| register counters | saturate at 65,535 unless marked, a write clears | `DROP_LINES`, `SHORT_COUNT`, `DROP_BEATS`, `REC_DROPS`, `NO_TRIG_COUNT` and every node's `FRAME_ERRORS` read 65,535 past their limit and 0 after a write; `LINE_COUNT` and `FIT_COUNT` wrap; 203 checks | `make counter-sim`, RTL (`runs/counter-sim.rst`) |
 | power | (no limit) | 150.3 mW in the workload at TT, of which 148.2 mW in the partitions | `signoff run`, top, stamp run |
-| DRC, LVS | clean | every level passes; the kit's deck runs on the windows that sign-off draws (lane 37 of 182, fit 42 of 208, top 219 of 1,095) and finds no marker beyond the rules that stock blocks break, in the default draw and, in the ECO run, two more (`--seed 2`, `--seed 3`) | `signoff run`, stamp run (the extra draws: ECO run, `runs/eco-run.rst`) |
+| DRC, LVS | clean | every level passes; the kit's deck runs on the windows that sign-off draws (lane 37 of 182, fit 42 of 208, top 219 of 1,095) and finds no marker beyond the rules that stock blocks break, in the default draw and two more (`--seed 2`, `--seed 3`) | `signoff run`, stamp run (`runs/stamp-run.rst`; the ECO run's three draws passed too) |
 
 Open items:
 - The top's thinnest setup is +1.3 ps at SS, in sign-off and in flat
@@ -135,8 +142,8 @@ Open items:
   case's stamp-reuse rounds rest on the same bound for the lines that the
   lane is sure to drop.
 - The drc check runs the kit's deck on the windows that sign-off draws
-  (top 219 of 1,095); three draws passed at each level in the ECO run, and
-  no run covered every window.
+  (top 219 of 1,095); three draws passed at each level in the ECO run and
+  in the stamp run, and no run covered every window.
 - The top's rtl check rests 4 of its 9,501 compare points (in the ring
   root's accumulator) on 20,000 random cycles, not a proof.
 - Each ECO round routes the whole top again (33 to 38 minutes on 12
@@ -180,8 +187,9 @@ Open items:
   repair margin add up (`runs/hold-buffers.rst`). The routed utilization is
   56.5% (lane) and 56.8% (fit engine) against the 54% and 52% that sized the
   outline.
-- Known weak tests: the dropped-line counter's saturation (65,535 lines) and
-  the overrun expiry are not reached by any run, and several mutants are
+- Known weak tests: the overrun expiry and bit 15 of `OVERRUN_COUNT` are
+  not reached by any run (the counters' saturations are, in
+  `make counter-sim`, outside the sign-off bench), and several mutants are
   equivalent at the top's ports (`runs/mutants.rst`). The top's default
   draw in the ECO run leaves three survivors. The reset value of the fit
   scheduler's `left` (survivor 10) is proved to change no output of the
@@ -225,7 +233,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the view-table join's test, `signoff lock`, bench, coverage and mutants, the fit engine's flow through global placement with `signoff --early` and the floorplan check, `signoff --early` on the synthesized lane and top, and the mutant proofs' test and survivor 10's proof; ends with `ci: N passed, N failed` |
+| `make ci` | the test command: model tests, the view-table join's test, `signoff lock`, bench, coverage and mutants, the fit engine's flow through global placement with `signoff --early` and the floorplan check, `signoff --early` on the synthesized lane and top, and the mutant proofs' test and survivor 10's proof, the back end's busy-time proof and its test, and `make counter-sim`; ends with `ci: N passed, N failed` |
 | `make model-check` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
@@ -244,6 +252,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys
 | `make pin-plan` | the pin plan in `doc/integration.rst` from the routed top |
 | `make block-picture` | the block picture `runs/pictures/lsp_top_block.png` from the routed databases |
 | `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; 4 h 45 min in the release run; the ECO run took about 5 h 35 min to the end of the top's ECO beside other runs and with one restart, and 63 minutes from there for the three sign-offs, the own checks, flat timing and the summed drop |
+| `make counter-sim` | long runs of `lsp_top` on the RTL (Verilator, four at a time, about 2.5 minutes) that drive every register counter that legal traffic reaches past 65,535 and read it over the ring; `make counter-sim-test` passes only if the bench fails on an RTL copy whose `DROP_LINES` wraps |
 | `make mutant-proof` | unbounded proofs (SymbiYosys, `abc pdr`) that a mutant survivor's change leaves its unit's outputs equal: `mutant-proof-10` (fit scheduler, 2.5 minutes), `mutant-proof-104` (lane ring node, about an hour, not in `make ci`); `make mutant-proof-test` passes only if two visible changes end in counterexamples |
 | `make partition-outputs` | the worst slew of each net from a partition output on the top before detailed routing (`LSP_PROBE_DB`, default `5_1_grt.odb`, placement parasitics), the quantity by which the top's ECO buffers a partition pin; counts per partition and a CSV in `build/flow/lsp_top/reports/` |
 | `make view-tables-test` | `flow/scripts/view_tables.py`, which joins the views' tables, on small models: one good join and ten bad inputs that must stop it |
