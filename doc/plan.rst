@@ -139,6 +139,16 @@ With four lanes finishing in the same cycle and full windows, the fourth
 window starts three windows of 128 cycles after the first, about 410 cycles
 after the lines end, so no window is flagged.
 
+A window also waits for the rest of the window that runs when it arrives,
+since the next window starts only after the last read of the running one.
+The 386 cycles above leave that out, which is right while each lane's next
+fitted offer comes at least 126 cycles after its previous window started.
+The line after a held line can come sooner, as little as 11 cycles plus its
+offer delay after the held line's window started. It may then wait about
+480 to 500 cycles, so an overrun on that line is not ruled out. Its reads
+stay in time, because it is offered within 24 cycles and the 480-cycle limit
+applies. No proof of either bound has been reached (``runs/wait-proof.rst``).
+
 Fit engine cycle count
 ~~~~~~~~~~~~~~~~~~~~~~
 

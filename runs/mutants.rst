@@ -65,6 +65,8 @@ Survivors that no port can show
   4 pixels a cycle a window takes at most 128 cycles, at most three wait
   ahead, and no traffic found waited more than 386 of the 480 cycles. This is
   an argument and a search, not a proof.
+  The argument leaves out the rest of the running window, and a proof that
+  no slot expires found no verdict (``runs/wait-proof.rst``).
 - Bit 15 of ``OVERRUN_COUNT`` and the saturation of ``DROP_LINES``: they need
   32,768 overruns or 65,535 dropped lines, far beyond a sign-off bench run.
   ``make counter-sim`` drives ``DROP_LINES`` and the other counters past

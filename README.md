@@ -141,6 +141,15 @@ Open items:
   the reads in time (`doc/plan.rst`, Line buffer deadline). The errors
   case's stamp-reuse rounds rest on the same bound for the lines that the
   lane is sure to drop.
+- The plan's 386-cycle wait leaves out the rest of the window that runs when
+  a window arrives. The line after a held line can arrive soon after the
+  held line's window starts and may wait about 480 to 500 cycles, so an
+  overrun on it is not ruled out (its reads stay in time). The proof that
+  no window expires (`make wait-proof`, the lanes and back end as stated
+  assumptions) found no verdict within an hour of `abc pdr` at a spacing of
+  126 and of 12 cycles. The back end's 91-cycle busy time is proved, and a
+  lane free to offer again at its own window's start gives an expiry at
+  step 482 (`runs/wait-proof.rst`).
 - The drc check runs the kit's deck on the windows that sign-off draws
   (top 219 of 1,095); three draws passed at each level in the ECO run and
   in the stamp run, and no run covered every window.
@@ -253,6 +262,7 @@ OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys
 | `make block-picture` | the block picture `runs/pictures/lsp_top_block.png` from the routed databases |
 | `make signoff` (or `make`) | rebuilds every level to GDS, ECOs included, runs `signoff run --record` on each level and the own checks (floorplan, scan shift, four-state, read latency, flat timing, summed IR drop), side by side where their inputs allow (3 make jobs); ends with the status of each step; 4 h 45 min in the release run; the ECO run took about 5 h 35 min to the end of the top's ECO beside other runs and with one restart, and 63 minutes from there for the three sign-offs, the own checks, flat timing and the summed drop |
 | `make counter-sim` | long runs of `lsp_top` on the RTL (Verilator, four at a time, about 2.5 minutes) that drive every register counter that legal traffic reaches past 65,535 and read it over the ring; `make counter-sim-test` passes only if the bench fails on an RTL copy whose `DROP_LINES` wraps |
+| `make wait-proof` | proofs on the fit engine's window wait (`runs/wait-proof.rst`): `wait-proof-backend` (the back end busy for exactly 91 cycles, in `make ci`) and the no-expiry proof under stated lane assumptions (`WAIT_SPACING`, up to an hour; no verdict so far); `make wait-proof-test` (in `make ci`) and `wait-proof-test-expire` (about 53 minutes) pass only if a bad model or a lane free to offer at once ends in a counterexample |
 | `make mutant-proof` | unbounded proofs (SymbiYosys, `abc pdr`) that a mutant survivor's change leaves its unit's outputs equal: `mutant-proof-10` (fit scheduler, 2.5 minutes), `mutant-proof-104` (lane ring node, about an hour, not in `make ci`); `make mutant-proof-test` passes only if two visible changes end in counterexamples |
 | `make partition-outputs` | the worst slew of each net from a partition output on the top before detailed routing (`LSP_PROBE_DB`, default `5_1_grt.odb`, placement parasitics), the quantity by which the top's ECO buffers a partition pin; counts per partition and a CSV in `build/flow/lsp_top/reports/` |
 | `make view-tables-test` | `flow/scripts/view_tables.py`, which joins the views' tables, on small models: one good join and ten bad inputs that must stop it |
