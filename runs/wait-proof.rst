@@ -44,6 +44,9 @@ from reset that no slot ever expires. The assumptions are:
      - reasoned, not proved (below)
    * - the back end as the 91-step sequencer
      - proved above
+   * - the clock gates as buffers, every register on one clock
+     - no register behind a clock gate is in the assertion's cone (read from
+       Yosys's list of the registers left after optimization)
 
 Any other input (answers without a fit, results, read data) is free.
 
@@ -65,7 +68,12 @@ Any other input (answers without a fit, results, read data) is free.
      - counterexample at step 482 in 3,172 s (``make
        wait-proof-test-expire``)
 
-So no expiry proof stands. ``make wait-proof`` ends in ``PROOF FAIL
+Other attempts on the same harness also ended without a verdict: the
+bound of age 390 (``run.sh bound``, 2,400 s), ``abc`` with ``scorr`` and
+``dc2`` ahead of ``pdr`` (undecided at frame 312 after 2,400 s), and a
+``bmc3`` search for a wait past age 386 (``run.sh search``, depth 520,
+frame 387 after 3,600 s, which proves nothing in any case). So no expiry
+proof stands. ``make wait-proof`` ends in ``PROOF FAIL
 expire: no verdict`` and is not part of ``make ci``. The two ``expire`` runs
 ran side by side on one core each, beside the drc draws of the stamp run.
 
@@ -95,3 +103,7 @@ keeps its bound of 497 cycles, since it is offered after its spot's earlier
 result, more than 126 cycles after its lane's previous window started.
 This paragraph is reasoning. No run found such a case, and none was
 searched for.
+
+With 4-pair windows the back end (92 cycles a window) is slower than the
+reads (16 cycles), so a start can also wait for a free bank. No case was
+found where that adds to the wait, but none was searched for either.
